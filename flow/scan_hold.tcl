@@ -39,8 +39,9 @@ foreach gate [get_cells scan_out_gate_*] {
 # The chain heads are also timed from scan_in in func, at the port budget of
 # 355 ps, which leaves about 430 ps at SS to a head that needs some 190 ps at
 # FF for hold in shift. With derates HB4xp67 takes 2.4 times its FF delay at
-# SS, so the heads take SLVT buffers (1.8 times). Their port nets are long and
-# only estimated here, so they keep a wider hold margin.
+# SS, so the heads take SLVT buffers (1.8 times). Before routing their long
+# port nets read slower than extracted ones, so the heads keep the same margin
+# as the other links and the final top-up on extracted wires does the rest.
 set heads {}
 foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only] {
   dict set heads [get_full_name $pin] 1

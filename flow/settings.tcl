@@ -59,7 +59,7 @@ set scan_hold_cell HB4xp67_ASAP7_75t_R
 set scan_hold_delay 40.0
 set scan_head_cell BUFx2_ASAP7_75t_SL
 set scan_head_delay 10.0
-set scan_head_margin 25.0
+set scan_head_margin 15.0
 set final_hold_margin 5.0
 
 # finish
