@@ -22,6 +22,13 @@ CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 
 export PNR_DIR NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR
 
+# A stage is redone when the content of its inputs changes. Each stage has a
+# stamp of their digests, which is rewritten only when one of them differs.
+STAMP := $(PYTHON) scripts/stamp.py
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+.PHONY: FORCE
+FORCE:
+
 .PHONY: floorplan place cts route finish picture final-picture check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -32,22 +39,36 @@ finish: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/place.png
 final-picture: $(PNR_DIR)/final.png
 
-$(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOORPLAN_SCRIPTS)
+$(PNR_DIR)/floorplan.inputs: $(NETLIST) FORCE
+	@$(STAMP) $@ $(NETLIST) $(FLOORPLAN_SCRIPTS)
+
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || (tail -30 $(PNR_DIR)/floorplan.log; exit 1)
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(wildcard constraints/*.sdc) $(PLACE_SCRIPTS)
+$(PNR_DIR)/place.inputs: $(PNR_DIR)/floorplan.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS)
+
+$(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs
 	$(PNR) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || (tail -30 $(PNR_DIR)/place.log; exit 1)
+
+$(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb ;
 
 # Func timing is repaired at SS and FF, and the scan links are padded for
 # hold in shift at FF, each mode in a session of its own.
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(wildcard constraints/*.sdc) $(CTS_SCRIPTS)
+$(PNR_DIR)/cts.inputs: $(PNR_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/place.odb $(SDC_FILES) $(CTS_SCRIPTS)
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(PNR) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || (tail -30 $(PNR_DIR)/cts.log; exit 1)
 	$(PNR) flow/cts_repair.tcl > $(PNR_DIR)/cts_repair.log 2>&1 || (tail -30 $(PNR_DIR)/cts_repair.log; exit 1)
 	SCAN_HOLD_STAGE=cts $(PNR) flow/scan_hold.tcl > $(PNR_DIR)/cts_scan_hold.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/cts_scan_hold.log; exit 1)
 
-$(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb $(wildcard constraints/*.sdc) $(ROUTE_SCRIPTS)
+$(PNR_DIR)/route.inputs: $(PNR_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(PNR) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || (tail -30 $(PNR_DIR)/route.log; exit 1)
 	SCAN_HOLD_STAGE=route $(PNR) flow/scan_hold.tcl > $(PNR_DIR)/route_scan_hold.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/route_scan_hold.log; exit 1)
@@ -58,12 +79,17 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb $(wildcard constraints/*.sdc) $(ROUTE_S
 	DETAIL_ROUTE_PASS=second $(PNR) flow/detail_route.tcl > $(PNR_DIR)/detail_route_second.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/detail_route_second.log; exit 1)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/route.odb $(FINISH_SCRIPTS)
+$(PNR_DIR)/finish.inputs: $(PNR_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/route.odb $(SDC_FILES) $(FINISH_SCRIPTS)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/finish.inputs
 	$(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || (tail -30 $(PNR_DIR)/finish.log; exit 1)
 	$(PNR) flow/shift_timing.tcl > $(PNR_DIR)/shift_timing.log 2>&1 || (tail -30 $(PNR_DIR)/shift_timing.log; exit 1)
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(PNR_DIR)/final.def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	  --allow-empty 'fakeram7_' --output $@
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.gds ;
 
 # The router draws no pictures, so the open tool renders the DEF.
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
