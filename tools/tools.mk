@@ -28,8 +28,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL*
 
 check_sources = @test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc design.json)
+# rebuilt when the content of a source changes (stamp.py)
+$(SYNTH_DIR)/synth.inputs: FORCE
 	$(check_sources)
+	@$(PYTHON) scripts/stamp.py $@ tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(sort $(wildcard constraints/*.sdc))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" \
