@@ -81,8 +81,11 @@ proc buffer_every_port {cell skip} {
     if {[$bterm getIoType] ne "INPUT" && [llength [port_net_loads [$bterm getNet]]] != 0} {
       error "output port $name also feeds logic inside the block"
     }
+    # Bus indices stay out of the new names, because extraction writes them
+    # escaped and timing then finds no such net.
+    set label [string map {[ _ ] {}} $name]
     set buffer [insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
-      -buffer_name port_buffer_$name -net_name port_net_$name]
+      -buffer_name port_buffer_$label -net_name port_net_$label]
     incr added
   }
   puts "port buffers added by name: $added"
