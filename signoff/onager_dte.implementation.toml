@@ -23,10 +23,14 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+# layout folder; another layout is judged with -D layout=build/OTHER
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/onager_dte.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-include = ["signoff/onager_dte.limits.toml", "signoff/onager_dte.implementation.toml"]
+include = ["signoff/onager_dte.limits.toml", "signoff/onager_dte.implementation.toml", "signoff/onager_dte.bumps.toml"]
 name = "onager_dte-shift"
 
 # shift workload: random patterns on the four staggered scan clocks, macros idle
