@@ -146,3 +146,5 @@ group-edges-case:
 	! $(PYTHON) scripts/group_edges.py $(foreach corner,$(CLOCK_CORNERS),tests/cases/early_fabric_tree/shift_$(corner).tsv) \
 	  > $(CLOCK_DIR)/early_fabric_tree.log
 	grep '^FAIL gap SS group 3 to 0' $(CLOCK_DIR)/early_fabric_tree.log
+
+include flow/handoff.mk
