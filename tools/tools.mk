@@ -18,6 +18,9 @@ PNR := laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 # simulation: $(SIMULATE) -f FILES.f --top TOP +PLUSARGS
 SIMULATE := poppy sim
 
+# netlist runs: no timing, at most TOOL_THREADS threads
+NETLIST_SIM_OPTIONS := -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
 # synthesis
 # The weak xp cells are barred as on the platform. Every register is a
 # rising-edge DFFHQN without set or clear, because the flow swaps it for an
