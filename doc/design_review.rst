@@ -115,3 +115,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - The link of DR-15 as built: each reset request is acknowledged by an echo that does not depend on the answering side's state, so it is answered in any order of release.
      - ``+test=core_reset`` and ``+test=fabric_reset`` with the two resets released about 30 ns apart, in both orders, followed by a checked access.
      - planned
+   * - DR-18
+     - At power-up the core reset is released before the fabric has echoed the core's reset request, so the acknowledge that the core samples holds no known value, while the settle history of the request, which is not reset, has not yet filled. In four-state simulation of the routed netlist the request then stays unknown, and ``dsc_ready`` with it, after resets of four edges each. Every two-state start recovered, and the RTL hid the case, because an ``if`` on an unknown condition takes the false branch. Found by the four-state reset check after the first full pass.
+     - minor
+     - A power-up reset rule in Onager-DTE interface, Resets: both resets held together for at least 16 rising edges of each clock, which fills the settle history and lets each echo reach the other side. The link's timing after a short reset of one domain, which the ports depend on, is left as it was.
+     - ``make reset-x-check``: the routed netlist and the RTL from an unknown state, after the power-up reset, a core reset alone and a fabric reset alone, with no control output unknown for 256 core and 128 ``hclk`` cycles each. ``make reset-x-short-power-up`` shows the miss after a power-up reset of four edges.
+     - passes (routed netlist of commit da45ac2)

@@ -356,6 +356,8 @@ Resets
 
 The two domains have their own resets, and either can be asserted alone at any time, with its clock running for at least three cycles. Assertion is asynchronous at the pin. The reset is sampled by a two-register synchronizer and registered again in each unit, so it reaches the registers behind the ports at the fourth rising edge of the domain's clock after assertion, and the clock must keep running until then. Release is synchronized, and the ports of the domain accept transfers again within 8 cycles of the domain's clock after ``core_rst_n`` or ``hresetn`` rises.
 
+At power-up both resets must be asserted together and held until each clock has made at least 16 rising edges. The link between the domains counts its settle time (12 core cycles, 5 ``hclk`` cycles) while its side is in reset, and the registers that echo the other side's reset request are not reset, so a shorter first reset can leave the link's request unknown, and with it ``dsc_ready``, in four-state simulation. The shorter resets of one domain alone apply once both domains have been through the power-up reset.
+
 From the fourth core cycle after ``core_rst_n`` is asserted until the core domain is ready again, ``gin_ready``, ``dsc_ready`` and ``pkt_valid`` are low. A core reset ends every message, drops every queued descriptor, every held source line and every packet line that has not been taken, and clears ``CTRL``, ``STATUS``, ``MESSAGES``, ``ERRORS`` and the holding register. It leaves the table contents as they were, except an entry whose write was in progress, which holds either its old or its new contents. The next gather line after the reset starts a new message.
 
 From the fourth ``hclk`` cycle after ``hresetn`` is asserted until it is released, ``hreadyout`` is high, ``hresp`` is low and ``irq`` is low. A transfer presented in that time, or in the cycles after the release while the release is synchronized, is answered with ERROR and not carried out. A master that is reset with the block drives IDLE meanwhile and never sees this. A fabric reset changes nothing in the core domain. Traffic on the gather, descriptor and packet ports goes on, and a register or table access that the core domain has already started is carried out.
