@@ -13,7 +13,7 @@ PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth ci ci-function ci-flow
+.PHONY: all synth ci ci-function ci-flow signoff bump-sources
 
 all: synth
 
@@ -21,6 +21,7 @@ all: synth
 
 EQUIVALENCE_NETLIST := $(PLACED_NETLIST)
 include tools/tools.mk
+include scripts/netlist_sim.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -36,3 +37,24 @@ ci-flow:
 	$(MAKE) equivalence
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
+
+# the bump feeds that sign-off reads must be the floorplan's
+bump-sources: $(PNR_DIR)/floorplan.odb
+	diff -u signoff/$(TOP).bumps.toml $(PNR_DIR)/power_sources.toml
+
+# sign-off from a clean checkout: every result to GDS, the command on the
+# main configuration and on the shift IR workload, then the project's own
+# checks and the hand-off views
+# The shift configuration differs only in its power table, so it runs only
+# the power and IR checks. Each step runs, and the target fails at the end if
+# any of them failed.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_CHECKS := bump-sources check-floorplan clock-report group-edges vt-share shift-sim reset-x-check
+
+signoff:
+	$(MAKE) finish final-picture
+	failed=""; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) $(SIGNOFF_RECORD) || failed="$$failed $(CONFIG)"; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP)_shift.toml --only power,ir || failed="$$failed signoff/$(TOP)_shift.toml"; \
+	for check in $(SIGNOFF_CHECKS) handoff; do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
