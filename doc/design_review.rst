@@ -1,7 +1,7 @@
 Onager-DTE design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked from the hand-off targets and the plan alone. Each fault below was shown with a concrete case, and the plan was corrected as stated in Onager-DTE architecture. DR-14 to DR-16 were found in a second review of the corrected plan. Every fault is covered by the testbench run, sign-off check or project script named in its row. None of these has been run yet, so every status is planned.
+The plan was reviewed before any design work by reviewers who had no part in it and who worked from the hand-off targets and the plan alone. Each fault below was shown with a concrete case, and the plan was corrected as stated in Onager-DTE architecture. DR-14 to DR-16 were found in a second review of the corrected plan. Every fault is covered by the testbench run, sign-off check or project script named in its row. Each status gives the run that showed it. Sign-off run 1 is the first full sign-off of the layout of commit da45ac2 (Onager-DTE run records, Sign-off runs), and the project's checks ran on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -18,103 +18,103 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Three-line gather queue, with ``gin_ready`` registered from its free count and the line credits. The window advances by reading only the new line, so a conflict costs one cycle and then moves the write off the read bank.
      - ``+test=banks`` (descriptor 4 and 5 lines behind the data, aligned 1:1 stream), every byte checked. RTL assertion that every accepted line is written.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-2
      - With 2-byte fields widened to 4 bytes the engine takes 16 source bytes a cycle while the DMA sends 32, so line k waits 9 + k cycles, and a bound counted from arrival cannot be met. A packer that holds a partial line adds the wait for later data.
      - serious
      - The bound counts from the acceptance of the last gather line a byte depends on, while the sequencer waits for data and the packet port does not push back. The packer writes incomplete lines to output staging, under the rule of DR-16.
      - ``+test=latency`` (one idle cycle on ``gin_valid``, a 16-byte fill offset), with the 14-cycle check at the port. RTL assertion of the 10-cycle bound in every run.
-     - planned
+     - passes (bench and its assertion, sign-off run 1)
    * - DR-3
      - Signed narrowing from 4 to 2 bytes. +32768 and -32769 raise the same overflow flag, and the kept bytes (0x8000, 0x7FFF) have the wrong sign, so both saturate the wrong way. The dropped bytes are not among the 32 crossbar outputs.
      - serious
      - The crossbar stage has its own per-element selects and sends two flags per element (source sign, overflow) to the conversion lanes. These selects are counted with the crossbar.
      - ``+test=convert``: max, max+1, min and min-1 for every size pair, signed and unsigned, in both byte orders, against the reference model.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-4
      - After an odd number of accesses both toggle pairs hold 1. A core reset alone clears the core's copies, so the next AHB access completes at once on the stale acknowledge with old data, and each later access on the previous one's acknowledge. A fabric reset alone makes the core repeat an access to address 0.
      - serious
      - Each domain sends a ready level through a synchronizer, raised only after its own toggles are cleared. Replaced by the link of DR-15.
      - ``+test=core_reset`` and ``+test=fabric_reset``: each reset alone in mid-traffic and in the middle of an AHB access, and an access in the first cycle after the reset ends.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-5
      - The two 32-bit writes of a table entry reach the two macros about 11 core cycles apart. A message that starts in the gap reads the new element size with the old count and walks past its source data.
      - serious
      - The low word is held and both macros are written on the high-word write. An entry may change only while no queued or active message uses it, and otherwise each walk uses the whole old or the whole new entry. An AHB access waits at most 8 core cycles for the table.
      - ``+test=table``: an entry rewritten while messages using it are queued, and AHB table reads under full-rate traffic within 24 ``hclk`` cycles.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-6
      - A packet read decided in one cycle arrives three cycles later, and the macro output cannot hold a line. With a two-entry skid and ``pkt_ready`` low for two cycles one line is lost. With two credits the rate falls to 21.3 bytes a cycle.
      - serious
      - Three-entry packet queue at the east edge, read against its free count.
      - ``+test=backpressure`` (random ``pkt_ready`` with runs of one and two low cycles), every byte checked. The ``+test=workload`` rate figure.
-     - planned
+     - passes (bench, workload rate 32.0, sign-off run 1)
    * - DR-7
      - At FF a scan link has about 35 ps of clock-to-output and no logic, so each of about 5,400 links misses hold by about 130 ps under 150 ps of uncertainty. Capture on the scan clocks would put the same uncertainty on every functional short path, and its padding on the crossbar's critical paths.
      - serious
      - Capture runs at speed on the functional clocks. Links are padded on their scan-in branch only, with up to about 20,000 delay cells counted in the outline and in the shift power.
      - Sign-off slack (hold in shift and capture at FF). Sign-off ir on the padded netlist with ``+test=shift_power``. The flow's shift hold report, read with the clock-gate test enables free.
-     - planned
+     - passes: hold in shift at FF +5.7 ps and in capture at FF +11.5 ps (sign-off run 1), with 31,067 delay cells, above the 20,000 planned
    * - DR-8
      - Each staging block draws 14 mW in about 7,300 um2 (1.9 W/mm2) under about three bumps of each rail. With one feed point per bump the drop there is about 3.2% against 2.4%.
      - serious
      - Each bump is modelled as feed points on every M9 strap under a 16 um pad, and the M8 and M9 mesh is densest over the staging blocks.
      - Sign-off ir in the functional and the shift configuration, with the drop map kept in the run record.
-     - planned
+     - SHIFT_IR_STATUS
    * - DR-9
      - Sign-off holds each port register within 44 ps of the mean clock arrival at every corner. The gather registers sit beside the clock root and the packet registers at the far end, so a spread that meets the 80 ps skew target fails the east column.
      - serious
      - The tree aims the gather, descriptor and packet register columns at within 30 ps of the mean, as one set of sinks.
      - Sign-off clocks at SS, TT and FF. Clock insertion and skew script.
-     - planned
+     - passes: port registers within 17.4 ps of the mean at SS (clock report), sign-off clocks (run 1)
    * - DR-10
      - Only M6 can cross a staging macro east-west. With all output macros facing west, 1,024 read nets cross the east column on 70% of its M6 tracks, beside M6 power straps.
      - serious
      - Each staging block is a facing pair with a central channel, so no column uses more than about 35% of M6, and M6 carries no strap over the macros.
      - Floorplan check (macro orientation, keep-outs). M6 congestion over each macro in the first placement run record. Sign-off routing, with no overflow at detailed route.
-     - planned
+     - passes: no overflow, routing clean (sign-off run 1). The busiest column uses 29.4% of its M6 tracks, which is 41.9% of the tracks clear of straps
    * - DR-11
      - The fabric-clock registers shift on ``scan_clk0`` through a tree of about 90 ps while the core group trees reach 350 ps, so the gap from group 3 to the next group 0 falls to 0.99 ns.
      - minor
      - The fabric-clock tree is built to the core trees' insertion, and its registers are counted in group 0's window.
      - Group edge spacing script at every corner.
-     - planned
+     - passes: worst gap 1,177.6 ps (SS, group 1 to 2), group 3 to 0 at least 1,213.3 ps (group edge script)
    * - DR-12
      - Clock-to-output under late derate, setup, uncertainty and 5% derate on the unshared clock path leave about 700 ps of the 888 ps period, not the 780 ps first planned.
      - minor
      - The budget is stated as 700 ps. The crossbar's estimate of 550 ps keeps about 150 ps.
      - Placed timing of the trial netlist at SS. Sign-off slack.
-     - planned
+     - passes: func setup at SS +29.1 ps (sign-off run 1)
    * - DR-13
      - With sequencer priority a train of short fields keeps ``hreadyout`` low without limit. With AHB priority each access costs a cycle of output.
      - minor
      - The sequencer has priority, and an AHB access takes the table after at most 8 core cycles.
      - ``+test=table``, the table reads under full-rate traffic of DR-5.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-14
      - A field goes back to an earlier line (field 0 walks lines 0 to 39, field 1 starts again at line 0). Lines freed as the window passes them are overwritten before field 1 reads them. Lines that are never freed, or a message longer than 256 lines waiting for a line it cannot store, fill source staging and hang the engine.
      - serious
      - The lines of a message are held until its last element is read, then released through its ``gin_last`` line. Elements beyond line 255 or beyond the message's last line are range errors, and the engine never waits for a line it cannot hold.
      - ``+test=range``: the field that steps back, byte by byte, with more than 256 lines passing through, and a message longer than 256 lines, checking the range error, ``ERRORS``, ``irq`` and the messages that follow.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-15
      - A core reset of three cycles ends before the AHB side sees the core's ready level low, or the AHB side clears its request toggle one ``hclk`` edge late. The core then sees a request against its own cleared toggle and repeats the last access, and a stray acknowledge can end a later read with stale data. After a fabric reset alone, the cleared request toggle can pass its synchronizer one cycle before the fabric's ready level falls.
      - serious
      - Each side sends a reset request and a reset acknowledge through synchronizers that are not reset. A side is up only when neither request is seen, holds its toggle at zero otherwise, and acts on a toggle change only after two consecutive cycles with no request from the other side (Onager-DTE architecture, Link between the domains).
      - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset. ``+test=fabric_reset`` with the same structure.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-16
      - Sparse data arriving every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte in every cycle. A packer that writes its incomplete line only in a cycle without new bytes holds byte 0 for 32 cycles, beyond the 10-cycle bound.
      - serious
      - The packer writes its incomplete line once after each change, even while bytes keep arriving, and a read of the same output bank delays that write by at most one cycle.
      - ``+test=latency``, sparse case, with the final line at the port within 14 cycles. RTL assertion that no byte stays in the packer beyond the bound.
-     - planned
+     - passes (bench and its assertion, sign-off run 1)
    * - DR-17
      - The two resets are released at different times, for example the core reset 30 ns before the fabric reset. In the first form of the DR-15 fix (one ready level each way and a four-state link machine) the core side sees the fabric's level low and moves to ARM, and the fabric side then starts in DOWN and sees the core's level already high. DOWN waits for a low level and ARM for a high one, so both sides wait for ever and every AHB access gets ERROR. A search of both clocks with late-resolving synchronizers also found an access carried out twice. Found while the link was written down and designed.
      - serious
      - The link of DR-15 as built: each reset request is acknowledged by an echo that does not depend on the answering side's state, so it is answered in any order of release.
      - ``+test=core_reset`` and ``+test=fabric_reset`` with the two resets released about 30 ns apart, in both orders, followed by a checked access.
-     - planned
+     - passes (bench, sign-off run 1)
    * - DR-18
      - At power-up the core reset is released before the fabric has echoed the core's reset request, so the acknowledge that the core samples holds no known value, while the settle history of the request, which is not reset, has not yet filled. In four-state simulation of the routed netlist the request then stays unknown, and ``dsc_ready`` with it, after resets of four edges each. Every two-state start recovered, and the RTL hid the case, because an ``if`` on an unknown condition takes the false branch. Found by the four-state reset check after the first full pass.
      - minor

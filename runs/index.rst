@@ -26,13 +26,22 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 8    C        chain-head margin 25 ps                 GDS          -52.4     -7.1      15.0     0         0    -       25,037
 9    C        last top-up on extracted routes, then   GDS          -52.4     -7.1      15.0     0         0    90,612  25,037
               a second detailed route
+10   D        sequencer credit, lane and crossbar     GDS          11.5      0.0       15.4     0         0    -       -
+              flag paths shortened in the RTL
+11   D        a buffer on every port that switches    GDS          -2.5      -0.0      10.1     0         0    -       -
+12   D        chain-head margin 15 ps before routing  GDS          17.8      0.0       13.5     0         0    87,119  24,587
+13   D        scan port buffers named without bus     GDS          17.8      0.0       13.5     0         0    87,119  24,587
+              indices
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
 Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
-the scan hold padding, and run 7 the trunk rule. Shift hold at FF on the scan
+the scan hold padding, and run 7 the trunk rule. Netlist D is the frozen RTL
+of commit 3e26e83 (RTL freeze). Runs 10 to 13 were made by the flow as
+committed at 3e26e83, 0b67523, c9ebbfa and da45ac2, and repeat exactly: run
+12 built from a clean clone gave the same DEF. Run 13 changed names only. Shift hold at FF on the scan
 links, from extracted wires:
 
 ===  ===================================================================
@@ -46,7 +55,13 @@ Run  Scan links in shift at FF
 8    1 link and 1 scan output miss hold, by 7.8 and 1.3 ps
 9    every link meets hold (worst 6.0 ps), and every chain head meets
      func setup (worst 7.5 ps)
+11   every link meets hold, and one chain head misses func setup by 2.5
+     ps, behind a chain-head padding 25 to 31 ps over its margin
+12   every link meets hold (worst 9.8 ps, a chain head), and every chain
+     head meets func setup (worst 17.8 ps)
 ===  ===================================================================
 
-The records are M6 over the staging columns, Core and fabric clock trees, and
-Scan link hold in shift. None of these runs went through sign-off.
+The records are M6 over the staging columns, Core and fabric clock trees,
+Scan link hold in shift, RTL freeze and Sign-off runs. Runs 1 to 11 did not go
+through sign-off. Run 12 went through sign-off's slack and electrical checks,
+and run 13 through the full sign-off (Sign-off runs).
