@@ -60,7 +60,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Each bump is modelled as feed points on every M9 strap under a 16 um pad, and the M8 and M9 mesh is densest over the staging blocks.
      - Sign-off ir in the functional and the shift configuration, with the drop map kept in the run record.
-     - SHIFT_IR_STATUS
+     - passes: worst drop 1.74% in the functional and 0.69% in the shift configuration (sign-off run 1 and the shift IR run), with the drop maps in the run record
    * - DR-9
      - Sign-off holds each port register within 44 ps of the mean clock arrival at every corner. The gather registers sit beside the clock root and the packet registers at the far end, so a spread that meets the 80 ps skew target fails the east column.
      - serious
