@@ -33,7 +33,7 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # The written constraints name the register that the port budgets were
-# measured from, so they read without the helper that picked it.
+# measured from, so they read without the sign-off procedure that picked it.
 if {$view eq "sdc"} {
   write_sdc -digits 4 $output
 } else {
