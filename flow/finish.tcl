@@ -7,7 +7,7 @@ set_thread_count 8
 
 read_physical_views
 read_corners {slow fast}
-read_db $result_dir/route.odb
+read_db $result_dir/eco.odb
 set block [ord::get_db_block]
 set_layer_parasitics
 set ::clock_tree_built 1

@@ -12,6 +12,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl settings.tcl libraries.tcl 
 PLACE_SCRIPTS := $(addprefix flow/,place.tcl settings.tcl libraries.tcl scan_cells.tcl scan_chains.tcl keepouts.tcl port_buffers.tcl)
 CTS_SCRIPTS := $(addprefix flow/,cts.tcl cts_repair.tcl scan_hold.tcl settings.tcl libraries.tcl keepouts.tcl port_buffers.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/,route.tcl scan_hold.tcl detail_route.tcl settings.tcl libraries.tcl keepouts.tcl)
+ECO_SCRIPTS := $(addprefix flow/,eco.tcl settings.tcl libraries.tcl keepouts.tcl)
 FINISH_SCRIPTS := $(addprefix flow/,finish.tcl shift_timing.tcl stream_gds.py settings.tcl libraries.tcl keepouts.tcl port_buffers.tcl)
 
 # layouts of the cells, merged into the GDS; the fake SRAMs have none
@@ -29,12 +30,13 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 .PHONY: FORCE
 FORCE:
 
-.PHONY: floorplan place cts route finish picture final-picture check-floorplan check-floorplan-case
+.PHONY: floorplan place cts route eco finish picture final-picture check-floorplan check-floorplan-case eco-case
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/place.png
 final-picture: $(PNR_DIR)/final.png
@@ -79,8 +81,16 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	DETAIL_ROUTE_PASS=second $(PNR) flow/detail_route.tcl > $(PNR_DIR)/detail_route_second.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/detail_route_second.log; exit 1)
 
-$(PNR_DIR)/finish.inputs: $(PNR_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(PNR_DIR)/route.odb $(SDC_FILES) $(FINISH_SCRIPTS)
+# The ECO repairs func timing on the extracted routes, and leaves a layout
+# that meets its margins as the router wrote it.
+$(PNR_DIR)/eco.inputs: $(PNR_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/route.odb $(SDC_FILES) $(ECO_SCRIPTS)
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
+	ECO_DIR=$(PNR_DIR) ECO_SDC=$(FUNC_SDC) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || (tail -30 $(PNR_DIR)/eco.log; exit 1)
+
+$(PNR_DIR)/finish.inputs: $(PNR_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(PNR_DIR)/eco.odb $(SDC_FILES) $(FINISH_SCRIPTS)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/finish.inputs
 	$(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || (tail -30 $(PNR_DIR)/finish.log; exit 1)
@@ -99,6 +109,23 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.gds flow/picture.tcl
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 || (tail -30 $(PNR_DIR)/final_picture.log; exit 1)
+
+# The routed layout against wider clock uncertainty must be repaired to no
+# violation, and against an uncertainty of a fifth of the period the ECO
+# must give up with an error.
+ECO_CASE_DIR := build/eco_case
+
+eco-case: $(PNR_DIR)/route.odb
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)/margin $(ECO_CASE_DIR)/out_of_reach
+	ECO_DIR=$(ECO_CASE_DIR)/margin ECO_SDC=tests/cases/eco_margin/func.sdc \
+	  $(PNR) flow/eco.tcl > $(ECO_CASE_DIR)/margin/eco.log 2>&1 || (tail -30 $(ECO_CASE_DIR)/margin/eco.log; exit 1)
+	cat $(ECO_CASE_DIR)/margin/eco.rpt
+	grep -E '^before: setup -[0-9.]+ ps, hold -[0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
+	grep -E '^after: setup [0-9.]+ ps, hold [0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
+	! ECO_DIR=$(ECO_CASE_DIR)/out_of_reach ECO_SDC=tests/cases/eco_out_of_reach/func.sdc \
+	  $(PNR) flow/eco.tcl > $(ECO_CASE_DIR)/out_of_reach/eco.log 2>&1
+	grep 'the ECO leaves .* setup -' $(ECO_CASE_DIR)/out_of_reach/eco.log
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --netlist $(NETLIST) \
