@@ -34,8 +34,8 @@ extract_routes eco_before
 lassign [func_slack] setup_before hold_before
 set report [open $eco_dir/eco.rpt w]
 puts $report [format "before: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_before $hold_before]
-report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_dir/eco_before_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $eco_dir/eco_before_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_before_paths.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_before_paths.rpt
 
 # A layout that meets its margins leaves the stage untouched, so the final
 # database stays the one the router wrote.
@@ -148,8 +148,8 @@ extract_routes eco_after
 lassign [func_slack] setup_after hold_after
 puts $report "detailed route: $drc_count violations"
 puts $report [format "after: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_after $hold_after]
-report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_dir/eco_after_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $eco_dir/eco_after_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_after_paths.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_after_paths.rpt
 close $report
 puts [exec cat $eco_dir/eco.rpt]
 report_design_area
