@@ -82,7 +82,7 @@
     "data": [
       "tests/cases/conversion_edges.hex"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

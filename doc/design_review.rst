@@ -17,7 +17,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A window read and a gather write meet on one source bank, for example in an aligned stream, or when line 5 of the widening workload targets bank 1 while the window reads banks 1 and 2. The read wins and the line waits in a one-entry register, while ``gin_ready``, taken from the credit count alone, accepts the next line over it. A source line is lost.
      - serious
      - Three-line gather queue, with ``gin_ready`` registered from its free count and the line credits. The window advances by reading only the new line, so a conflict costs one cycle and then moves the write off the read bank.
-     - ``+test=banks`` (descriptor 4 and 5 lines behind the data, aligned 1:1 stream), every byte checked. RTL assertion that every accepted line is written.
+     - ``+test=bank_conflict`` (descriptor 4 and 5 lines behind the data, aligned 1:1 stream), every byte checked. RTL assertion that every accepted line is written.
      - passes (bench, sign-off run 1)
    * - DR-2
      - With 2-byte fields widened to 4 bytes the engine takes 16 source bytes a cycle while the DMA sends 32, so line k waits 9 + k cycles, and a bound counted from arrival cannot be met. A packer that holds a partial line adds the wait for later data.
@@ -29,7 +29,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - Signed narrowing from 4 to 2 bytes. +32768 and -32769 raise the same overflow flag, and the kept bytes (0x8000, 0x7FFF) have the wrong sign, so both saturate the wrong way. The dropped bytes are not among the 32 crossbar outputs.
      - serious
      - The crossbar stage has its own per-element selects and sends two flags per element (source sign, overflow) to the conversion lanes. These selects are counted with the crossbar.
-     - ``+test=convert``: max, max+1, min and min-1 for every size pair, signed and unsigned, in both byte orders, against the reference model.
+     - ``+test=conversion``: max, max+1, min and min-1 for every size pair, signed and unsigned, in both byte orders, against the reference model.
      - passes (bench, sign-off run 1)
    * - DR-4
      - After an odd number of accesses both toggle pairs hold 1. A core reset alone clears the core's copies, so the next AHB access completes at once on the stale acknowledge with old data, and each later access on the previous one's acknowledge. A fabric reset alone makes the core repeat an access to address 0.

@@ -259,7 +259,7 @@ The lines of a message are held until its last element has been read, so any fie
 Rate and latency
 ----------------
 
-The engine packs 32 bytes in every cycle while all of the following hold: the elements of the current 64-byte source window that belong to at most four fields are enough to fill 32 output bytes, every field in play has a stride equal to its source size, the source lines have arrived, no more than one new field starts per cycle on average (the table is read once for each field of each repetition), and the packet port takes every line. Up to four fields can share one cycle, so short fields in a burst do not cost a cycle each, but a datatype made only of fields shorter than one line runs at one field per cycle. It reads at most one new source line per cycle, so a narrowing conversion runs at 32 source bytes per cycle, which is 16 output bytes per cycle for 2 to 1, 4 to 2 and 8 to 4, and 8 for 4 to 1 and 8 to 2. A field whose stride differs from its source size gives one element per cycle. A new message starts in the cycle after the last element of the previous one is issued, so back-to-back messages whose output is a whole number of lines leave no idle cycle on the packet port.
+The engine packs 32 bytes in every cycle while all of the following hold: the elements of the current 64-byte source window that belong to at most four fields are enough to fill 32 output bytes, every field in play has a stride equal to its source size, the source lines have arrived, no more than one new field starts per cycle on average (the table is read once for each field of each repetition), and the packet port takes every line. Up to four fields can share one cycle, so short fields in a burst do not cost a cycle each, but a datatype made only of fields shorter than one line runs at one field per cycle. It reads at most one new source line per cycle, so a narrowing conversion runs at 32 source bytes per cycle, which is 16 output bytes per cycle for 2 to 1, 4 to 2 and 8 to 4, and 8 for 4 to 1 and 8 to 2. A field whose stride differs from its source size gives one element per cycle. A new message starts in the cycle after the last element of the previous one is issued, so back-to-back messages whose output is a whole number of lines leave no idle cycle on the packet port. A message that ends in a range error takes one more cycle, with or without bytes.
 
 .. list-table:: Conversion rates with the sources in place and ``pkt_ready`` high
    :header-rows: 1

@@ -258,6 +258,22 @@ module onager_dte_tb;
   clear_event_t clear_events[$];
   bit range_error_known;
 
+  // a flood of one-line messages is checked line by line against expected lines made when
+  // it is queued, because a record for each of its messages would take gigabytes
+  typedef struct {
+    line_t data;
+    enables_t enables;
+    bit range_error;
+  } flood_line_t;
+
+  bit flood_active;
+  flood_line_t flood_expected[$];
+  int flood_messages;
+  int flood_errors;
+  realtime flood_start_time;
+  realtime flood_end_time;
+  realtime flood_last_error_time;
+
   function automatic message_record message_at(int index);
     if (!messages.exists(index)) begin
       messages[index] = new(message_count, epoch);
@@ -409,6 +425,31 @@ module onager_dte_tb;
     end
   endfunction
 
+  function automatic void flood_packet(line_t data, enables_t enables, bit last);
+    flood_line_t expected;
+    if (flood_expected.size() == 0)
+      fail($sformatf("flood: packet line after all %0d messages (%s)", flood_messages, line_text(data, enables, last)));
+    expected = flood_expected.pop_front();
+    if (data !== expected.data || enables !== expected.enables || last !== 1'b1)
+      fail($sformatf("flood message %0d: got %s, expected %s", flood_messages, line_text(data, enables, last),
+                     line_text(expected.data, expected.enables, 1'b1)));
+    flood_messages++;
+    if (expected.range_error) begin
+      flood_errors++;
+      flood_last_error_time = $realtime;
+    end
+    if (flood_expected.size() == 0) flood_end_time = $realtime;
+  endfunction
+
+  // messages of the current epoch whose pkt_last line has been taken
+  function automatic int completed_messages(bit range_errors_only);
+    int count = range_errors_only ? flood_errors : flood_messages;
+    foreach (epoch_log[i]) begin
+      if (epoch_log[i].complete && (epoch_log[i].range_error || !range_errors_only)) count++;
+    end
+    return count;
+  endfunction
+
   // a core reset ends every message: lines already taken must still be a true prefix
   function automatic void scoreboard_flush();
     message_record record;
@@ -425,6 +466,9 @@ module onager_dte_tb;
     packet_index = 0;
     epoch++;
     epoch_start = $realtime;
+    flood_expected.delete();
+    flood_messages = 0;
+    flood_errors = 0;
     clear_events.delete();
     range_error_known = 1;
     ctrl_value = 0;
@@ -544,13 +588,13 @@ module onager_dte_tb;
       fail("dsc_ready high while CTRL.ENABLE is clear");
 
     if (gin_valid === 1'b1 && gin_ready === 1'b1) begin
-      scoreboard_gather(gin_data, gin_be, gin_last, k + 1);
+      if (!flood_active) scoreboard_gather(gin_data, gin_be, gin_last, k + 1);
       gather_taken = 1;
       gather_accepted_total++;
     end
 
     if (dsc_valid === 1'b1 && dsc_ready === 1'b1) begin
-      scoreboard_descriptor(dsc_data);
+      if (!flood_active) scoreboard_descriptor(dsc_data);
       descriptor_taken = 1;
     end
 
@@ -565,7 +609,8 @@ module onager_dte_tb;
       end
       if ($isunknown({pkt_last, pkt_be})) fail("pkt_last or pkt_be unknown while pkt_valid is high");
       if (pkt_ready === 1'b1) begin
-        scoreboard_packet(pkt_data, pkt_be, pkt_last, packet_present_edge, k + 1);
+        if (flood_active) flood_packet(pkt_data, pkt_be, pkt_last);
+        else scoreboard_packet(pkt_data, pkt_be, pkt_last, packet_present_edge, k + 1);
         packet_holding = 0;
       end else begin
         packet_holding = 1;
@@ -978,6 +1023,8 @@ module onager_dte_tb;
       end
       if (!settled && !final_check) return;
       void'(pending_reads.pop_front());
+      if (read.finish >= flood_start_time && read.start <= flood_end_time)
+        fail($sformatf("bench: read of %h overlaps the message flood", read.address));
 
       case (read.address)
         ADDRESS_MESSAGES: begin
@@ -988,6 +1035,8 @@ module onager_dte_tb;
             if (record.complete && record.complete_time <= read.start - lag) low++;
             if (record.complete && record.complete_time <= read.finish) high++;
           end
+          if (flood_end_time <= read.start - lag) low += flood_messages;
+          if (flood_end_time <= read.finish) high += flood_messages;
           if (int'(read.data) < low || int'(read.data) > high)
             fail($sformatf("MESSAGES read %0d, expected %0d to %0d", read.data, low, high));
         end
@@ -1001,6 +1050,8 @@ module onager_dte_tb;
                 && (!record.complete || record.range_error))
               high++;
           end
+          if (flood_end_time <= read.start - lag) low += flood_errors;
+          if (flood_end_time <= read.finish) high += flood_errors;
           if (int'(read.data) < low || int'(read.data) > high)
             fail($sformatf("ERRORS read %0d, expected %0d to %0d", read.data, low, high));
         end
@@ -1032,6 +1083,11 @@ module onager_dte_tb;
               busy_until = record.last_line_time + lag;
             if (busy_from - lag <= read.finish && busy_until >= read.start) must_idle = 0;
           end
+          if (flood_errors > 0 && flood_start_time >= last_clear.finish && flood_last_error_time + lag <= read.start)
+            must_set = 1;
+          if (flood_errors > 0 && flood_last_error_time + lag >= last_clear.start && flood_start_time <= read.finish)
+            must_clear = 0;
+          if (flood_start_time - lag <= read.finish && flood_end_time + lag >= read.start) must_idle = 0;
           if (read.range_error_known && must_set && read.data[1] !== 1'b1)
             fail($sformatf("STATUS read %h, RANGE_ERROR must be set", read.data));
           if (read.range_error_known && must_clear && read.data[1] !== 1'b0)

@@ -188,6 +188,18 @@ package onager_dte_tb_pkg;
       this.epoch = epoch;
     endfunction
 
+    // one record models a long run of short messages in turn, to keep memory flat
+    function void restart(descriptor_t descriptor);
+      this.descriptor = descriptor;
+      has_descriptor = 1;
+      lines.delete();
+      line_edge.delete();
+      lines_received = 0;
+      last_seen = 0;
+      has_lines = 0;
+      walked = 0;
+    endfunction
+
     function bit has_options();
       for (int f = 0; f <= int'(descriptor.fields_m1); f++) begin
         if (entry_options[f].size() > 1) return 1;

@@ -1364,6 +1364,69 @@
       check_irq_follows(1, "IRQ_ENABLE was set");
       read_register(ADDRESS_ERRORS, value);
       if (value !== 32'd3) fail($sformatf("ERRORS reads %0d, expected 3", value));
+
+      // MESSAGES past 2^16
+      message_flood(9, 65600, 32);
+      read_register(ADDRESS_MESSAGES, value);
+      if (value !== 32'(completed_messages(0)))
+        fail($sformatf("MESSAGES reads %0d, expected %0d", value, completed_messages(0)));
+      read_register(ADDRESS_ERRORS, value);
+      if (value !== 32'(completed_messages(1)))
+        fail($sformatf("ERRORS reads %0d, expected %0d", value, completed_messages(1)));
+    endtask
+
+    // one-line messages back to back, each a descriptor, a gather line and a packet line.
+    // Every error_every-th message starts late enough in its line to end in a range error,
+    // which costs the engine a second cycle.
+    task automatic message_flood(int entry, int messages, int error_every);
+      message_record model;
+      field_t field;
+      descriptor_t descriptor;
+      line_t data;
+      bit last;
+      bit known;
+      flood_line_t expected;
+      longint first_edge;
+
+      field = make_field(0, 2, 4, 1, 1, 8, 2);
+      write_entry(entry, field);
+      wait_idle(8000);
+      if (pending_reads.size() > 0) fail("bench: register reads still open before the flood");
+      model = new(0, epoch);
+      model.entry_options[0].push_back(field);
+
+      for (int i = 0; i < messages; i++) begin
+        if (i % error_every == error_every - 1)
+          descriptor = make_descriptor(entry, 1, 1, 0, 2 * test_random.range(9, 16));
+        else
+          descriptor = make_descriptor(entry, 1, 1, 0, 2 * test_random.range(0, 8));
+        data = test_random.line();
+        model.restart(descriptor);
+        model.add_line(data, '1, 1, 0, $realtime);
+        model.walk();
+        model.expected_packet(0, expected.data, expected.enables, last, known);
+        expected.range_error = model.expected_status == WALK_RANGE_ERROR;
+        if (model.expected_lines() != 1 || !last || !known)
+          fail($sformatf("bench: flood message %0d does not make exactly one packet line", i));
+        flood_expected.push_back(expected);
+        descriptor_queue.push_back('{data: descriptor, gap: 0, after_lines: 0});
+        gather_queue.push_back('{data: data, enables: 32'hFFFF_FFFF, last: 1, gap: 0});
+      end
+
+      flood_active = 1;
+      flood_start_time = $realtime;
+      flood_end_time = 1.0e12;
+      first_edge = core_edges;
+      for (int c = 0; c < messages * 5 / 4 && flood_expected.size() > 0; c++) core_tick();
+      if (flood_expected.size() > 0)
+        fail($sformatf("flood: %0d of %0d messages still open after %0d cycles", flood_expected.size(), messages,
+                       messages * 5 / 4));
+      if (gather_queue.size() > 0 || descriptor_queue.size() > 0)
+        fail("flood: gather lines or descriptors left after the last packet line");
+      flood_active = 0;
+      $display("flood: %0d messages, %0d of them range errors, in %0d core cycles (%0.3f to %0.3f ns)",
+               flood_messages, flood_errors, core_edges - first_edge, flood_start_time, flood_end_time);
+      wait_core(16);
     endtask
 
     int groups_done;
@@ -1502,6 +1565,9 @@
     epoch_start = 0;
     range_error_known = 1;
     dsc_blocked_from = 0;
+    flood_active = 0;
+    flood_start_time = 1.0e12;
+    flood_end_time = 1.0e12;
 
     core_rst_n = 0;
     hresetn = 0;
@@ -1525,6 +1591,7 @@
     case (test_name)
       "workload": watchdog_ns = 20000;
       "random": watchdog_ns = 150000;
+      "range": watchdog_ns = 100000;
       default: watchdog_ns = 60000;
     endcase
     fork
