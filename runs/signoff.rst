@@ -4,8 +4,10 @@ Sign-off runs
 Each run is the sign-off command on the layout that ``make finish`` builds,
 four to six jobs, on one machine. The layout of run 1 was built at commit
 da45ac2; make rebuilt it at commit c3aabd4 into the same DEF, byte for byte,
-and run 2 judged that rebuild with the configuration of commit c3aabd4. ``runs/signoff.csv`` holds the figures that the
-last run recorded.
+and run 2 judged that rebuild with the configuration of commit c3aabd4.
+Run 3 judged the same DEF, rebuilt at commit 28c5060 through the ECO stage,
+with the longer bench. ``runs/signoff.csv`` holds the figures that the last
+run recorded.
 
 Run 1: first full pass
 ----------------------
@@ -61,6 +63,28 @@ serves both runs. Mutant 17, the message counter's carry into its upper half
 held at zero, survives both runs within the bars (29 of 30 caught), because
 the bench never counts past 65,535 messages.
 
+Run 3: bench past 2^16 messages, ECO stage
+------------------------------------------
+
+``make signoff`` at commit 28c5060, six jobs, 74 minutes in all (54 for the
+main configuration). The bench's range run now counts 65,617 messages and
+reads MESSAGES exactly, and the flow has the ECO stage between routing and
+finish, which found nothing to repair (setup 17.8 ps, hold 13.5 ps on the
+router's extraction). The final DEF is again the DEF of runs 1 and 2, byte
+for byte, so every layout figure below holds for run 3 too::
+
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.76%)
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutant 17, which run 2 left as a survivor, now fails the range run
+(``MESSAGES read 81, expected 65617``). The RTL runs take 3.7 s in all, and
+the project's own checks and the hand-off views of the same target passed.
+
 Shift IR workload
 -----------------
 
@@ -68,30 +92,30 @@ The second configuration, with the power and IR checks only, since it
 differs from the main one in its power table alone. Both passed: 27.4 mW
 with the macros idle, and a worst drop of 0.633% on VDD and 0.689% on VSS.
 
-Figures of runs 1 and 2
------------------------
+Figures of runs 1 to 3
+----------------------
 
-=====================================  ================  ================
-Figure                                 Value             Limit
-=====================================  ================  ================
-Setup slack, func at SS                +29.1 ps          0
+=====================================  ====================  ========
+Figure                                 Value                 Limit
+=====================================  ====================  ========
+Setup slack, func at SS                +29.1 ps              0
 Setup slack, func at TT / FF           +155.1 / +213.9
-Hold slack, func and capture at FF     +11.5 ps          0
-Hold slack, shift at FF                +5.7 ps           0
+Hold slack, func and capture at FF     +11.5 ps              0
+Hold slack, shift at FF                +5.7 ps               0
 Core clock insertion at SS (mean)      285.3 ps
 Clock skew                             36.9 ps
 Port register skew                     16.0 ps
-Clock slew at TT                       27.1 ps           60 ps
+Clock slew at TT                       27.1 ps               60 ps
 Power, func workload                   96.3 mW
   of which macros                      63.9 mW
 Power, shift workload                  27.4 mW
-IR drop, func (VDD / VSS)              1.711% / 1.736%   2.4%
-IR drop, shift (VDD / VSS)             0.633% / 0.689%   2.4%
+IR drop, func (VDD / VSS)              1.711% / 1.736%       2.4%
+IR drop, shift (VDD / VSS)             0.633% / 0.689%       2.4%
 Wire length                            626,173 um
 Placed cells                           87,119
 Synthesized cells                      47,817
 Die                                    302.45 x 153.36 um
-=====================================  ================  ================
+=====================================  ====================  ========
 
 The drop maps are ``ir_func_VDD.png``, ``ir_func_VSS.png``,
 ``ir_shift_VDD.png`` and ``ir_shift_VSS.png``, drawn by
