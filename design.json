@@ -82,7 +82,7 @@
     "data": [
       "tests/cases/conversion_edges.hex"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

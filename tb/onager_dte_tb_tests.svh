@@ -1365,8 +1365,9 @@
       read_register(ADDRESS_ERRORS, value);
       if (value !== 32'd3) fail($sformatf("ERRORS reads %0d, expected 3", value));
 
-      // MESSAGES past 2^16
-      message_flood(9, 65600, 32);
+      // MESSAGES and ERRORS past 2^16
+      message_flood(9, 68000, 32);
+      if (completed_messages(1) < 65536) fail("bench: the flood leaves ERRORS below 2^16");
       read_register(ADDRESS_MESSAGES, value);
       if (value !== 32'(completed_messages(0)))
         fail($sformatf("MESSAGES reads %0d, expected %0d", value, completed_messages(0)));
@@ -1376,9 +1377,9 @@
     endtask
 
     // one-line messages back to back, each a descriptor, a gather line and a packet line.
-    // Every error_every-th message starts late enough in its line to end in a range error,
-    // which costs the engine a second cycle.
-    task automatic message_flood(int entry, int messages, int error_every);
+    // Every normal_every-th message fits its line, and the others start late enough in it to
+    // end in a range error, which costs the engine a second cycle.
+    task automatic message_flood(int entry, int messages, int normal_every);
       message_record model;
       field_t field;
       descriptor_t descriptor;
@@ -1387,6 +1388,8 @@
       bit known;
       flood_line_t expected;
       longint first_edge;
+      int errors;
+      int cycle_limit;
 
       field = make_field(0, 2, 4, 1, 1, 8, 2);
       write_entry(entry, field);
@@ -1395,11 +1398,12 @@
       model = new(0, epoch);
       model.entry_options[0].push_back(field);
 
+      errors = 0;
       for (int i = 0; i < messages; i++) begin
-        if (i % error_every == error_every - 1)
-          descriptor = make_descriptor(entry, 1, 1, 0, 2 * test_random.range(9, 16));
-        else
+        if (i % normal_every == 0)
           descriptor = make_descriptor(entry, 1, 1, 0, 2 * test_random.range(0, 8));
+        else
+          descriptor = make_descriptor(entry, 1, 1, 0, 2 * test_random.range(9, 16));
         data = test_random.line();
         model.restart(descriptor);
         model.add_line(data, '1, 1, 0, $realtime);
@@ -1408,6 +1412,7 @@
         expected.range_error = model.expected_status == WALK_RANGE_ERROR;
         if (model.expected_lines() != 1 || !last || !known)
           fail($sformatf("bench: flood message %0d does not make exactly one packet line", i));
+        if (expected.range_error) errors++;
         flood_expected.push_back(expected);
         descriptor_queue.push_back('{data: descriptor, gap: 0, after_lines: 0});
         gather_queue.push_back('{data: data, enables: 32'hFFFF_FFFF, last: 1, gap: 0});
@@ -1417,10 +1422,11 @@
       flood_start_time = $realtime;
       flood_end_time = 1.0e12;
       first_edge = core_edges;
-      for (int c = 0; c < messages * 5 / 4 && flood_expected.size() > 0; c++) core_tick();
+      cycle_limit = (messages + errors) * 5 / 4;
+      for (int c = 0; c < cycle_limit && flood_expected.size() > 0; c++) core_tick();
       if (flood_expected.size() > 0)
         fail($sformatf("flood: %0d of %0d messages still open after %0d cycles", flood_expected.size(), messages,
-                       messages * 5 / 4));
+                       cycle_limit));
       if (gather_queue.size() > 0 || descriptor_queue.size() > 0)
         fail("flood: gather lines or descriptors left after the last packet line");
       flood_active = 0;
@@ -1591,7 +1597,7 @@
     case (test_name)
       "workload": watchdog_ns = 20000;
       "random": watchdog_ns = 150000;
-      "range": watchdog_ns = 100000;
+      "range": watchdog_ns = 160000;
       default: watchdog_ns = 60000;
     endcase
     fork
