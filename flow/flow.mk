@@ -112,7 +112,8 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.gds flow/picture.tcl
 
 # The routed layout against wider clock uncertainty must be repaired to no
 # violation, and against an uncertainty of a fifth of the period the ECO
-# must give up with an error.
+# must give up with an error. The repaired layout is filled and streamed, so
+# that sign-off can judge it with -D layout=build/eco_case/margin.
 ECO_CASE_DIR := build/eco_case
 
 eco-case: $(PNR_DIR)/route.odb
@@ -123,6 +124,11 @@ eco-case: $(PNR_DIR)/route.odb
 	cat $(ECO_CASE_DIR)/margin/eco.rpt
 	grep -E '^before: setup -[0-9.]+ ps, hold -[0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
 	grep -E '^after: setup [0-9.]+ ps, hold [0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
+	PNR_DIR=$(ECO_CASE_DIR)/margin $(PNR) flow/finish.tcl > $(ECO_CASE_DIR)/margin/finish.log 2>&1 \
+	  || (tail -30 $(ECO_CASE_DIR)/margin/finish.log; exit 1)
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_CASE_DIR)/margin/final.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --allow-empty 'fakeram7_' --output $(ECO_CASE_DIR)/margin/final.gds
 	! ECO_DIR=$(ECO_CASE_DIR)/out_of_reach ECO_SDC=tests/cases/eco_out_of_reach/func.sdc \
 	  $(PNR) flow/eco.tcl > $(ECO_CASE_DIR)/out_of_reach/eco.log 2>&1
 	grep 'the ECO leaves .* setup -' $(ECO_CASE_DIR)/out_of_reach/eco.log

@@ -45,5 +45,26 @@ The worst setup path before the repair in the first case ran from
 ``scan_in[8]`` to a chain head (``u_register_block.access_data[23]``, SI) and
 the worst hold path from ``gin_data[18]`` to its port register. The repair
 added 748 hold buffers for 143 endpoints below the hold margin.
-Each case takes about 25 seconds on eight threads. The repaired case layout
-was not taken through fill or sign-off.
+Each case takes about 25 seconds on eight threads.
+
+The target then fills the repaired layout of the first case and streams its
+GDS. Sign-off's routing, lvs, slack and electrical checks, run on it with the
+project's own constraints (``--only``, ``-D layout=build/eco_case/margin``,
+at commit 1d4757f), passed::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  routing      5 of 5 items passed
+
+
+==========================  ===========  ============
+Figure                      Main layout  ECO case
+==========================  ===========  ============
+Setup, func at SS           +29.1 ps     +35.6 ps
+Hold, func at FF            +11.5 ps     +15.2 ps
+Hold, shift at FF           +5.7 ps      +5.9 ps
+==========================  ===========  ============
+
+The main layout's figures are those of sign-off run 3. The other checks of
+sign-off, drc among them, were not run on the case layout.
