@@ -5,8 +5,8 @@ Each run is the sign-off command on the layout that ``make finish`` builds,
 four to six jobs, on one machine. The layout of run 1 was built at commit
 da45ac2; make rebuilt it at commit c3aabd4 into the same DEF, byte for byte,
 and run 2 judged that rebuild with the configuration of commit c3aabd4.
-Run 3 judged the same DEF, rebuilt at commit 28c5060 through the ECO stage,
-with the longer bench. ``runs/signoff.csv`` holds the figures that the last
+Runs 3 and 4 judged the same DEF, rebuilt at commits 28c5060 and 1d4757f
+through the ECO stage, with longer benches. ``runs/signoff.csv`` holds the figures that the last
 run recorded.
 
 Run 1: first full pass
@@ -85,6 +85,29 @@ Mutant 17, which run 2 left as a survivor, now fails the range run
 (``MESSAGES read 81, expected 65617``). The RTL runs take 3.7 s in all, and
 the project's own checks and the hand-off views of the same target passed.
 
+Run 4: bench with ERRORS past 2^16
+----------------------------------
+
+``make signoff`` at commit 1d4757f, six jobs, 51 minutes for the main
+configuration. The range run's flood now sends 68,000 messages, 65,875 of
+them range errors, and reads MESSAGES and ERRORS exactly (68,017 and
+65,878), in 121 us of simulated time. The layout is the DEF of runs 1 to 3
+again::
+
+    PASS  bench        20 of 20 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The draw of mutants is that of run 3. A copy of the RTL with the carry into
+the upper half of the error counter held at zero, which is not in the draw,
+passes the range run of run 3 and fails this one (``ERRORS read 342,
+expected 65878``). Every figure equals run 3's but the RTL simulation time
+(3.0 s for the twelve runs). The shift IR run (27.4 mW, 0.689% worst drop),
+the project's own checks and the hand-off views of the same target passed.
+
 Shift IR workload
 -----------------
 
@@ -92,7 +115,7 @@ The second configuration, with the power and IR checks only, since it
 differs from the main one in its power table alone. Both passed: 27.4 mW
 with the macros idle, and a worst drop of 0.633% on VDD and 0.689% on VSS.
 
-Figures of runs 1 to 3
+Figures of runs 1 to 4
 ----------------------
 
 =====================================  ====================  ========
