@@ -36,7 +36,10 @@ write_verilog -remove_cells $physical_cells $result_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/final.spef
-read_spef $result_dir/final.spef
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $result_dir/final.spef
+}
 
 report_worst_slack -max -digits 1 > $result_dir/final_timing.rpt
 report_tns -digits 1 >> $result_dir/final_timing.rpt
