@@ -1,14 +1,15 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
-set result_dir $::env(PNR_DIR)
 set_thread_count 8
 
 read_physical_views
 read_corners {slow fast}
 # The first pass routes the padded design, and the second routes again
-# around the delay cells of the last top-up.
+# around the delay cells of the last top-up. The ECO stage's pass does the
+# same after its own top-up.
 set pass $::env(DETAIL_ROUTE_PASS)
-read_db $result_dir/[dict get {first route_hold.odb second route_eco.odb} $pass]
+set result_dir [expr {$pass eq "eco" ? $::env(ECO_DIR) : $::env(PNR_DIR)}]
+read_db $result_dir/[dict get {first route_hold.odb second route_eco.odb eco eco_shift.odb} $pass]
 set block [ord::get_db_block]
 set_layer_parasitics
 set ::clock_tree_built 1
@@ -43,6 +44,8 @@ check_antennas -report_file $result_dir/route_antenna_$pass.rpt
 report_design_area
 if {$pass eq "first"} {
   write_db $result_dir/route_detail.odb
+} elseif {$pass eq "eco"} {
+  write_db $result_dir/eco.odb
 } else {
   write_db $result_dir/route.odb
   write_def $result_dir/route.def

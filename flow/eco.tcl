@@ -43,7 +43,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   puts $report "no repair: both slacks meet the ECO margins ($eco_setup_margin ps setup, $eco_hold_margin ps hold)"
   close $report
   puts [exec cat $eco_dir/eco.rpt]
-  write_db $eco_dir/eco.odb
+  write_db $eco_dir/eco_func.odb
   exit
 }
 
@@ -154,7 +154,7 @@ close $report
 puts [exec cat $eco_dir/eco.rpt]
 report_design_area
 
-write_db $eco_dir/eco.odb
+write_db $eco_dir/eco_func.odb
 if {$drc_count > 0 || $setup_after < 0.0 || $hold_after < 0.0} {
   error [format "the ECO leaves %d routing violations, setup %.1f ps and hold %.1f ps" $drc_count $setup_after $hold_after]
 }

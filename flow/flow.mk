@@ -12,7 +12,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl settings.tcl libraries.tcl 
 PLACE_SCRIPTS := $(addprefix flow/,place.tcl settings.tcl libraries.tcl scan_cells.tcl scan_chains.tcl keepouts.tcl port_buffers.tcl)
 CTS_SCRIPTS := $(addprefix flow/,cts.tcl cts_repair.tcl scan_hold.tcl settings.tcl libraries.tcl keepouts.tcl port_buffers.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/,route.tcl scan_hold.tcl detail_route.tcl settings.tcl libraries.tcl keepouts.tcl)
-ECO_SCRIPTS := $(addprefix flow/,eco.tcl settings.tcl libraries.tcl keepouts.tcl)
+ECO_SCRIPTS := $(addprefix flow/,eco.tcl scan_hold.tcl detail_route.tcl settings.tcl libraries.tcl keepouts.tcl)
 FINISH_SCRIPTS := $(addprefix flow/,finish.tcl shift_timing.tcl stream_gds.py settings.tcl libraries.tcl keepouts.tcl port_buffers.tcl)
 
 # layouts of the cells, merged into the GDS; the fake SRAMs have none
@@ -81,13 +81,25 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	DETAIL_ROUTE_PASS=second $(PNR) flow/detail_route.tcl > $(PNR_DIR)/detail_route_second.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/detail_route_second.log; exit 1)
 
-# The ECO repairs func timing on the extracted routes, and leaves a layout
-# that meets its margins as the router wrote it.
+# The ECO repairs func timing on the extracted routes, then tops up the scan
+# link padding for hold in shift, and leaves a layout that meets its margins
+# as the router wrote it. Arguments: folder, func SDC, shift SDC.
+define eco_stage
+	rm -f $(1)/eco.odb $(1)/eco_shift.odb
+	ECO_DIR=$(1) ECO_SDC=$(2) $(PNR) flow/eco.tcl > $(1)/eco.log 2>&1 || (tail -30 $(1)/eco.log; exit 1)
+	ECO_DIR=$(1) SHIFT_SDC=$(3) SCAN_HOLD_STAGE=eco $(PNR) flow/scan_hold.tcl > $(1)/eco_scan_hold.log 2>&1 \
+	  || (tail -30 $(1)/eco_scan_hold.log; exit 1)
+	if test -f $(1)/eco_shift.odb; then \
+	  ECO_DIR=$(1) DETAIL_ROUTE_PASS=eco $(PNR) flow/detail_route.tcl > $(1)/eco_detail_route.log 2>&1 \
+	    || { tail -30 $(1)/eco_detail_route.log; exit 1; }; \
+	else cp $(1)/eco_func.odb $(1)/eco.odb; fi
+endef
+
 $(PNR_DIR)/eco.inputs: $(PNR_DIR)/route.odb FORCE
 	@$(STAMP) $@ $(PNR_DIR)/route.odb $(SDC_FILES) $(ECO_SCRIPTS)
 
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
-	ECO_DIR=$(PNR_DIR) ECO_SDC=$(FUNC_SDC) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || (tail -30 $(PNR_DIR)/eco.log; exit 1)
+	$(call eco_stage,$(PNR_DIR),$(FUNC_SDC),$(SHIFT_SDC))
 
 $(PNR_DIR)/finish.inputs: $(PNR_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(PNR_DIR)/eco.odb $(SDC_FILES) $(FINISH_SCRIPTS)
@@ -110,22 +122,28 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.gds flow/picture.tcl
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 || (tail -30 $(PNR_DIR)/final_picture.log; exit 1)
 
-# The routed layout against wider clock uncertainty must be repaired to no
-# violation, and against an uncertainty of a fifth of the period the ECO
-# must give up with an error. The repaired layout is filled and streamed, so
+# The routed layout against wider clock uncertainty, in func and for hold in
+# shift, must be repaired to no violation, and against an uncertainty of a
+# fifth of the period the ECO must give up with an error. The repaired layout is filled and streamed, so
 # that sign-off can judge it with -D layout=build/eco_case/margin.
 ECO_CASE_DIR := build/eco_case
+
+ECO_CASE_SHIFT_SDC := tests/cases/eco_margin/shift.sdc
 
 eco-case: $(PNR_DIR)/route.odb
 	rm -rf $(ECO_CASE_DIR)
 	mkdir -p $(ECO_CASE_DIR)/margin $(ECO_CASE_DIR)/out_of_reach
-	ECO_DIR=$(ECO_CASE_DIR)/margin ECO_SDC=tests/cases/eco_margin/func.sdc \
-	  $(PNR) flow/eco.tcl > $(ECO_CASE_DIR)/margin/eco.log 2>&1 || (tail -30 $(ECO_CASE_DIR)/margin/eco.log; exit 1)
-	cat $(ECO_CASE_DIR)/margin/eco.rpt
+	$(call eco_stage,$(ECO_CASE_DIR)/margin,tests/cases/eco_margin/func.sdc,$(ECO_CASE_SHIFT_SDC))
+	cat $(ECO_CASE_DIR)/margin/eco.rpt $(ECO_CASE_DIR)/margin/eco_scan_hold.rpt
 	grep -E '^before: setup -[0-9.]+ ps, hold -[0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
 	grep -E '^after: setup [0-9.]+ ps, hold [0-9.]+ ps' $(ECO_CASE_DIR)/margin/eco.rpt
+	grep -E '^delay cells added ' $(ECO_CASE_DIR)/margin/eco_scan_hold.rpt
 	PNR_DIR=$(ECO_CASE_DIR)/margin $(PNR) flow/finish.tcl > $(ECO_CASE_DIR)/margin/finish.log 2>&1 \
 	  || (tail -30 $(ECO_CASE_DIR)/margin/finish.log; exit 1)
+	PNR_DIR=$(ECO_CASE_DIR)/margin SHIFT_SDC=$(ECO_CASE_SHIFT_SDC) $(PNR) flow/shift_timing.tcl \
+	  > $(ECO_CASE_DIR)/margin/shift_timing.log 2>&1 || (tail -30 $(ECO_CASE_DIR)/margin/shift_timing.log; exit 1)
+	cat $(ECO_CASE_DIR)/margin/final_shift_timing.rpt
+	test $$(grep -cE '^scan (links \(SI\)|outputs) +[0-9]+ +[0-9.]+ +0$$' $(ECO_CASE_DIR)/margin/final_shift_timing.rpt) -eq 2
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_CASE_DIR)/margin/final.def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	  --allow-empty 'fakeram7_' --output $(ECO_CASE_DIR)/margin/final.gds

@@ -8,13 +8,16 @@ set_thread_count 8
 # func repair can speed a link up again (the chain heads are timed from
 # scan_in in func), and estimated wires differ from the routed ones by up to
 # 25 ps on the long chain-head nets, so the padding is topped up after the
-# repair on global routes and once more on the extracted detailed routes.
+# repair on global routes and once more on the extracted detailed routes. The
+# ECO stage tops it up again after its own func repair.
 set stage $::env(SCAN_HOLD_STAGE)
-set input [dict get {cts cts_repair.odb route route_global.odb final route_detail.odb} $stage]
+set input [dict get {cts cts_repair.odb route route_global.odb final route_detail.odb eco eco_func.odb} $stage]
+set routed [expr {$stage in {final eco}}]
+set work_dir [expr {$stage eq "eco" ? $::env(ECO_DIR) : $result_dir}]
 
 read_physical_views
 read_corners {fast}
-read_db $result_dir/$input
+read_db $work_dir/$input
 set block [ord::get_db_block]
 set_layer_parasitics
 set ::clock_tree_built 1
@@ -52,18 +55,19 @@ proc estimate_wires {} {
   if {$::stage eq "route"} {
     global_route
     estimate_parasitics -global_routing
-  } elseif {$::stage eq "final"} {
+  } elseif {$::routed} {
+    set spef $::work_dir/[dict get {final route_detail.spef eco eco_shift.spef} $::stage]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::result_dir/route_detail.spef
-    read_spef $::result_dir/route_detail.spef
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -placement
   }
 }
 
 # On extracted wires the margin need only cover the new cells' own wires.
-if {$stage eq "final"} {
+if {$routed} {
   set hold_margin $final_hold_margin
   set scan_head_margin $final_hold_margin
 }
@@ -76,7 +80,7 @@ set added {}
 # Extraction refuses the layout once cells are added to routed nets, so the
 # last top-up takes one round, and the finish stage checks it on the new
 # routes.
-set rounds [expr {$stage eq "final" ? 1 : 4}]
+set rounds [expr {$routed ? 1 : 4}]
 
 proc legalize_cells {} {
   set keepouts [lift_keepouts]
@@ -102,7 +106,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set worst [expr {min($worst, $slack)}]
     set iterm [$block findITerm [get_full_name $pin]]
     set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / 1000.0}}]
-    if {$stage eq "final" && [[$iterm getNet] getWire] ne "NULL"} {
+    if {$routed && [[$iterm getNet] getWire] ne "NULL"} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
     }
     for {set index [expr {int(ceil(($margin - $slack) / $delay))}]} {$index > 0} {incr index -1} {
@@ -117,7 +121,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   # Legalizing the new cells moves their neighbours and changes the wires,
   # so before the route stages each round is judged on a legal placement.
-  if {$stage ne "final"} {
+  if {!$routed} {
     legalize_cells
   }
 }
@@ -125,10 +129,21 @@ if {[llength $added] > 0} {
   set_dont_touch $added
 }
 
+# After the ECO's func repair a layout whose links all keep their margin is
+# left as the ECO wrote it, without the extraction's changes.
+if {$stage eq "eco" && [llength $added] == 0} {
+  set report [open $work_dir/eco_scan_hold.rpt w]
+  puts $report "scan links: [llength $links] ([dict size $heads] chain heads)"
+  puts $report "no padding: every link keeps its margin of $hold_margin ps in shift at FF"
+  close $report
+  puts [exec cat $work_dir/eco_scan_hold.rpt]
+  exit
+}
+
 # After routing only the new cells move. The nets they were put on lost their
 # wires above and are routed again.
 set placed {}
-if {$stage eq "final" && [llength $added] > 0} {
+if {$routed && [llength $added] > 0} {
   set new_cells {}
   foreach inst $added {
     dict set new_cells [get_full_name $inst] 1
@@ -147,7 +162,7 @@ foreach inst $placed {
 }
 
 set still_short 0
-if {$stage ne "final"} {
+if {!$routed} {
   estimate_wires
   foreach pin $links {
     if {[get_property $pin slack_min] < 0.0} {
@@ -162,16 +177,16 @@ foreach inst $added {
 foreach inst [get_cells scan_hold*] {
   dict incr counts "in all [get_property $inst ref_name]"
 }
-set report [open $result_dir/${stage}_scan_hold.rpt w]
+set report [open $work_dir/${stage}_scan_hold.rpt w]
 puts $report "scan links: [llength $links] ([dict size $heads] chain heads)"
 dict for {cells count} $counts {
   puts $report "delay cells $cells: $count"
 }
-if {$stage ne "final"} {
+if {!$routed} {
   puts $report "links failing hold in shift at FF after padding: $still_short"
 }
 close $report
-puts [exec cat $result_dir/${stage}_scan_hold.rpt]
+puts [exec cat $work_dir/${stage}_scan_hold.rpt]
 report_design_area
 if {$still_short > 0} {
   error "$still_short scan links still miss hold in shift at FF"
@@ -181,5 +196,5 @@ if {$stage eq "cts"} {
   write_db $result_dir/cts.odb
   write_def $result_dir/cts.def
 } else {
-  write_db $result_dir/[dict get {route route_hold.odb final route_eco.odb} $stage]
+  write_db $work_dir/[dict get {route route_hold.odb final route_eco.odb eco eco_shift.odb} $stage]
 }
