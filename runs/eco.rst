@@ -12,16 +12,22 @@ that meets both margins is written out as it was routed. The 5 ps margins
 cover the difference between the router's extraction and sign-off's, which
 read hold at FF 2 ps lower on run 13.
 
-Shift hold is not repaired here. The scan links are padded on their own
-branches by the last top-up on extracted routes in the route stage (Scan link
-hold in shift), before the second detailed route.
+The func repair can take hold slack from the scan links, since it buffers
+and resizes cells on nets that also feed an SI pin. The stage therefore reads
+the repaired layout again in shift at FF, in a session of its own, and pads
+every link below 5 ps on its own branch as the last top-up of the route stage
+does (Scan link hold in shift). If it adds cells, the router routes the
+touched nets again. A layout whose links all keep the margin is written out
+as the func repair left it.
 
 Main layout
 -----------
 
 On the layout of run 13 of the run table the stage found setup 17.8 ps and
-hold 13.5 ps and changed nothing. The final DEF built through the new stage is
-byte for byte the DEF of sign-off runs 1 and 2.
+hold 13.5 ps and changed nothing. The shift pass found every one of the 8,053
+links (SI pins and scan output gates) at or above its margin and added nothing.
+The final DEF built through the stage is byte for byte the DEF of sign-off
+runs 1 to 4.
 
 Cases
 -----
@@ -29,8 +35,10 @@ Cases
 ``make eco-case`` runs the stage on the same routed layout with two sets of
 constraints from ``tests/cases/``. The first widens the core clock's
 uncertainty to 50 ps for setup and 25 ps for hold, so that the layout misses
-both. The second sets 180 ps of setup uncertainty, which no repair of a routed
-layout can make up, and the stage must fail.
+both, and the scan clocks' hold uncertainty from 150 to 157 ps, so that the
+links nearest their margin miss it. The second sets 180 ps of setup
+uncertainty, which no repair of a routed layout can make up, and the stage
+must fail.
 
 =============  ======  ======  =====  =======  ======  ===  ======  ======
 Case           Setup   Hold    Cells  Cells    Nets    DRC  Setup   Hold
@@ -45,26 +53,41 @@ The worst setup path before the repair in the first case ran from
 ``scan_in[8]`` to a chain head (``u_register_block.access_data[23]``, SI) and
 the worst hold path from ``gin_data[18]`` to its port register. The repair
 added 748 hold buffers for 143 endpoints below the hold margin.
-Each case takes about 25 seconds on eight threads.
+
+In shift the first case then had 15 links below the 5 ps margin, the worst at
+-0.4 ps against 157 ps of uncertainty. The shift pass added one cell to each,
+10 SLVT buffers on chain heads and 5 HB4xp67, and the router routed the
+touched nets with no violation. On the finished layout, with the case's shift
+constraints, the links' worst hold slack at FF is 5.5 ps and the scan outputs'
+11.7 ps (``final_shift_timing.rpt``). The whole first case takes about 80
+seconds on eight threads, and the second about 25.
 
 The target then fills the repaired layout of the first case and streams its
 GDS. Sign-off's routing, lvs, slack and electrical checks, run on it with the
-project's own constraints (``--only``, ``-D layout=build/eco_case/margin``,
-at commit 1d4757f), passed::
+project's own constraints (``--only``, ``-D layout=build/eco_case/margin``),
+passed at commit 1d4757f, before the shift pass, and again at commit e5d7541,
+with it::
 
-    PASS  lvs          7 of 7 items passed
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        54 of 54 items passed
-    PASS  routing      5 of 5 items passed
+    PASS  lvs          7 of 7 items passed, 392 s
+    PASS  electrical   19 of 19 items passed, 621 s
+    PASS  slack        54 of 54 items passed, 623 s
+    PASS  routing      5 of 5 items passed, 772 s
+    figures: wire_length_um=6.2817e+05 period_ns=0.888 setup_slack_ns=0.022123 hold_slack_ns=0.009357
 
+==========================  ===========  ============  ============
+Figure                      Main layout  ECO case,     ECO case,
+                                         1d4757f       e5d7541
+==========================  ===========  ============  ============
+Setup, func at SS           +29.1 ps     +35.6 ps      +22.1 ps
+Hold, func at FF            +11.5 ps     +15.2 ps      +15.2 ps
+Hold, shift at FF           +5.7 ps      +5.9 ps       +9.4 ps
+==========================  ===========  ============  ============
 
-==========================  ===========  ============
-Figure                      Main layout  ECO case
-==========================  ===========  ============
-Setup, func at SS           +29.1 ps     +35.6 ps
-Hold, func at FF            +11.5 ps     +15.2 ps
-Hold, shift at FF           +5.7 ps      +5.9 ps
-==========================  ===========  ============
-
-The main layout's figures are those of sign-off run 3. The other checks of
-sign-off, drc among them, were not run on the case layout.
+The shift pass's buffers on ten chain heads cost func setup there, because a
+chain head is also timed from its scan_in port in func (Scan link hold in
+shift). The worst func path of the case at e5d7541 runs from ``scan_in[11]``
+to the SI pin of ``u_byte_crossbar.cross_data[67]``. The stage does not time
+func again after the shift pass. The finish stage's report does, and read
+22.3 ps for setup and 15.4 ps for hold on the case. The main layout's
+figures are those of sign-off run 4. The other checks of sign-off, drc among
+them, were not run on the case layout.

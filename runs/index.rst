@@ -66,7 +66,8 @@ Scan link hold in shift, RTL freeze and Sign-off runs. Runs 1 to 11 did not go
 through sign-off. Run 12 went through sign-off's slack and electrical checks,
 and run 13 through the full sign-off (Sign-off runs).
 
-After run 13 the flow gained an ECO stage between routing and finish. On the
+After run 13 the flow gained an ECO stage between routing and finish, which
+repairs func timing and then tops up the scan link padding for shift. On the
 layout of run 13 it found setup 17.8 ps and hold 13.5 ps, above its margins,
-and changed nothing, so the flow still builds the DEF of run 13 (ECO on the
-routed layout).
+and every scan link above its own, and changed nothing, so the flow still
+builds the DEF of run 13 (ECO on the routed layout).
