@@ -6,7 +6,8 @@ four to six jobs, on one machine. The layout of run 1 was built at commit
 da45ac2; make rebuilt it at commit c3aabd4 into the same DEF, byte for byte,
 and run 2 judged that rebuild with the configuration of commit c3aabd4.
 Runs 3 and 4 judged the same DEF, rebuilt at commits 28c5060 and 1d4757f
-through the ECO stage, with longer benches. ``runs/signoff.csv`` holds the figures that the last
+through the ECO stage, with longer benches, and run 5 the same DEF again,
+rebuilt at commit 4e4f061 in a clean clone. ``runs/signoff.csv`` holds the figures that the last
 run recorded.
 
 Run 1: first full pass
@@ -108,6 +109,29 @@ expected 65878``). Every figure equals run 3's but the RTL simulation time
 (3.0 s for the twelve runs). The shift IR run (27.4 mW, 0.689% worst drop),
 the project's own checks and the hand-off views of the same target passed.
 
+Run 5: release run from a clean clone
+-------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit 4e4f061, in a fresh clone
+with an empty build folder, six jobs, 84 minutes in all (58 for the main
+configuration). The flow now tops up the scan link padding in the ECO stage,
+which found nothing to pad. Synthesis and the layout were rebuilt from the
+sources into the DEF of runs 1 to 4, byte for byte, and the release bars
+passed with every recorded figure within 2% of ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.76%)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed      (VDD 1.711%, VSS 1.736%)
+    PASS  drc          3 of 3 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone lay outside the project's usual folder, where the command finds no
+locked files, so lock was not applicable there. ``signoff lock`` in the
+project's checkout at the same commit passed. The shift IR run (27.4 mW), the
+project's own checks and the hand-off views of the same target passed.
+
 Shift IR workload
 -----------------
 
@@ -115,7 +139,7 @@ The second configuration, with the power and IR checks only, since it
 differs from the main one in its power table alone. Both passed: 27.4 mW
 with the macros idle, and a worst drop of 0.633% on VDD and 0.689% on VSS.
 
-Figures of runs 1 to 4
+Figures of runs 1 to 5
 ----------------------
 
 =====================================  ====================  ========
