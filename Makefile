@@ -13,7 +13,7 @@ PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth ci ci-function ci-flow signoff bump-sources
+.PHONY: all synth ci ci-function ci-flow signoff bump-sources check-cases
 
 all: synth
 
@@ -41,6 +41,16 @@ ci-flow:
 # the bump feeds that sign-off reads must be the floorplan's
 bump-sources: $(PNR_DIR)/floorplan.odb
 	diff -u signoff/$(TOP).bumps.toml $(PNR_DIR)/power_sources.toml
+
+# the project's own checks on their bad inputs from tests/cases, each of
+# which must be refused for its own fault
+CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
+  reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case
+
+check-cases:
+	failed=""; \
+	for case in $(CHECK_CASES); do $(MAKE) $$case || failed="$$failed $$case"; done; \
+	test -z "$$failed" || { echo "check-cases: failed:$$failed"; exit 1; }
 
 # sign-off from a clean checkout: every result to GDS, the command on the
 # main configuration and on the shift IR workload, then the project's own
