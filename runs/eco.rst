@@ -59,8 +59,8 @@ In shift the first case then had 15 links below the 5 ps margin, the worst at
 10 SLVT buffers on chain heads and 5 HB4xp67, and the router routed the
 touched nets with no violation. On the finished layout, with the case's shift
 constraints, the links' worst hold slack at FF is 5.5 ps and the scan outputs'
-11.7 ps (``final_shift_timing.rpt``). The whole first case takes about 80
-seconds on eight threads, and the second about 25.
+11.7 ps (``final_shift_timing.rpt``). The target, both cases with the
+fill and GDS of the first, takes about 90 seconds on eight threads.
 
 The target then fills the repaired layout of the first case and streams its
 GDS. Sign-off's routing, lvs, slack and electrical checks, run on it with the
