@@ -293,7 +293,7 @@ Every crossing path has a maximum delay of one core period (0.888 ns) with the h
 Scan
 ----
 
-Every register is a scan flip-flop (SDFH) on a chain. Each register belongs to one of four shift groups. The groups are vertical slices of the die, west to east, with equal register counts, so group 0 holds the gather and AHB logic and group 3 the packet output. A clock gate and all registers behind it stay in one group.
+Every register is a scan flip-flop (SDFH) on a chain. Each register belongs to one of four shift groups. The groups are vertical slices of the die, west to east, with equal register counts, so group 0 holds the gather and AHB logic and group 3 the packet output. A clock gate and all registers behind it stay in one group. No unit of this implementation instantiates ``clock_gate``, so every register is clocked on each edge of its group clock, a register with an enable holds its value through a multiplexer in front of D, and the rules for gated registers in this section apply to none.
 
 Each group has a ``clock_mux`` at the southwest corner, beside the clock pins, that selects its scan clock when ``test_mode`` and ``scan_en`` are both high and ``core_clk`` otherwise. The fabric-clock registers take ``scan_clk0`` through a fifth ``clock_mux`` with the same select, and shift with group 0. Because ``scan_en`` changes only while every clock is low, the multiplexers need not be glitch-free. The RTL instantiates the muxes with units clocked by their planned group, and the scan insertion step moves register clock pins between the four group nets by placement. The RTL holds the test ports and uses ``scan_en`` itself for the SRAM wrappers and the clock-gate test enables.
 
