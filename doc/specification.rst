@@ -293,7 +293,44 @@ Every crossing path has a maximum delay of one core period (0.888 ns) with the h
 Scan
 ----
 
-Every register is a scan flip-flop (SDFH) on a chain. Each register belongs to one of four shift groups. The groups are vertical slices of the die, west to east, with equal register counts, so group 0 holds the gather and AHB logic and group 3 the packet output. A clock gate and all registers behind it stay in one group. No unit of this implementation instantiates ``clock_gate``, so every register is clocked on each edge of its group clock, a register with an enable holds its value through a multiplexer in front of D, and the rules for gated registers in this section apply to none.
+Every register is a scan flip-flop (SDFH) on a chain. Each register belongs to one of four shift groups. The groups are vertical slices of the die, west to east, with equal register counts, so group 0 holds the gather and AHB logic and group 3 the packet output. A clock gate and all registers behind it stay in one group. The wide load-enable banks are gated, each by its own ``clock_gate`` with ``scan_en`` as the test enable, so a gate is forced open in shift. The gates and their enables are listed below. Every other register with an enable holds its value through a multiplexer in front of D. Port registers, synchronizers, registers with a reset and the fabric-clock registers are never gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable
+   * - ``gather_input``
+     - ``queue_data`` and ``queue_last``, 257 bits an entry
+     - 3, one an entry
+     - the line in the port register is copied to this entry (queue not full, write pointer at the entry)
+   * - ``descriptor_queue``
+     - ``entry``, 64 bits
+     - 4, one an entry
+     - a push at this entry
+   * - ``source_staging``
+     - ``window_low`` and ``window_high``, 256 bits each
+     - 2
+     - a line is loaded, or for ``window_low`` the window advances
+   * - ``descriptor_sequencer``
+     - table entry capture (``entry_low`` to ``entry_dropped``), 75 bits
+     - 1
+     - the cycle after a granted table read
+   * - ``descriptor_sequencer``
+     - ``field_queue``, 64 bits an entry
+     - 4, one an entry
+     - a field push at this entry
+   * - ``descriptor_sequencer``
+     - ``chunk_queue``, 66 bits an entry
+     - 4, one an entry
+     - the older chunk is pushed at this entry, or the younger one at the entry after the older
+   * - ``funnel_packer``
+     - ``line_buffer``, 256 bits a slot
+     - 2, one a slot
+     - converted bytes arrive for the current slot, or spill into the other
+
 
 Each group has a ``clock_mux`` at the southwest corner, beside the clock pins, that selects its scan clock when ``test_mode`` and ``scan_en`` are both high and ``core_clk`` otherwise. The fabric-clock registers take ``scan_clk0`` through a fifth ``clock_mux`` with the same select, and shift with group 0. Because ``scan_en`` changes only while every clock is low, the multiplexers need not be glitch-free. The RTL instantiates the muxes with units clocked by their planned group, and the scan insertion step moves register clock pins between the four group nets by placement. The RTL holds the test ports and uses ``scan_en`` itself for the SRAM wrappers and the clock-gate test enables.
 
@@ -313,7 +350,7 @@ Hold in shift
 
 The scan clocks carry 150 ps of uncertainty for hold as well as setup. At FF an SDFHx1 link has about 35 ps of clock-to-output and no logic, so with the capturing register's hold requirement every link misses hold by about 130 ps. Each link is padded on its scan-in branch alone, never on a net that also feeds logic. HB4xp67 delay cells (about 40 ps at FF) are taken off the platform's don't-use list for this. That is 130 / 40, or about 3.3 cells a link, so three or four. The register estimates give 5,400 to 6,200 links, so the padding comes to about 18,000 to 20,000 cells and 2,000 um2 (0.10 um2 a cell). The cells switch on every shift edge, so the shift IR workload includes them.
 
-Hold in shift is repaired in the shift mode with ``scan_en`` held high. Note that the flow's timer leaves registers behind a clock gate whose enable is held high untimed, which sign-off does not, so the flow's shift timing is read with the gates' test enable left free.
+Hold in shift is repaired in the shift mode with ``scan_en`` held high. The flow's timer passes a scan clock through a clock gate whose test enable is held high, as sign-off does, so the flow times shift with ``scan_en`` held high and pads the links of gated registers with the rest.
 
 Capture
 ^^^^^^^

@@ -1,6 +1,7 @@
 module descriptor_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dsc_valid,
   output logic        dsc_ready,
@@ -51,9 +52,19 @@ module descriptor_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= input_descriptor;
+  // entry gates
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[k] <= input_descriptor;
     end
   end
 

@@ -3,6 +3,7 @@ module descriptor_sequencer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         message_valid,
   output logic         message_ready,
@@ -225,6 +226,7 @@ module descriptor_sequencer #(
   logic        entry_first;
   logic        entry_last;
   logic        entry_dropped;
+  logic        entry_capture_clock;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -243,15 +245,23 @@ module descriptor_sequencer #(
       pending_first <= first_instance;
       pending_last <= last_field_instance;
     end
-    if (read_pending) begin
-      entry_low <= table_entry[21:0];
-      entry_high <= table_entry[63:32];
-      entry_base <= pending_base;
-      entry_tag <= pending_tag;
-      entry_first <= pending_first;
-      entry_last <= pending_last;
-      entry_dropped <= abort_active && (pending_tag == aborted_tag);
-    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (entry_capture_clock)
+  );
+
+  always_ff @(posedge entry_capture_clock) begin
+    entry_low <= table_entry[21:0];
+    entry_high <= table_entry[63:32];
+    entry_base <= pending_base;
+    entry_tag <= pending_tag;
+    entry_first <= pending_first;
+    entry_last <= pending_last;
+    entry_dropped <= abort_active && (pending_tag == aborted_tag);
   end
 
   // field preparation
@@ -319,9 +329,18 @@ module descriptor_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (field_push) begin
-      field_queue[field_write] <= field_in;
+  for (genvar k = 0; k < FIELD_DEPTH; k++) begin : g_field_entry
+    logic field_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (field_push && (field_write == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      field_queue[k] <= field_in;
     end
   end
 
@@ -568,14 +587,33 @@ module descriptor_sequencer #(
 
   always_ff @(posedge clk) begin
     if (emit_older) begin
-      chunk_queue[queue_write] <= push_chunk[0];
       pushed_line <= push_chunk[0].line;
     end
     if (emit_younger) begin
-      chunk_queue[queue_write + 2'd1] <= push_chunk[1];
       pushed_line <= push_chunk[1].line;
     end
     slot <= slot_next;
+  end
+
+  // chunk queue entries
+  for (genvar k = 0; k < CHUNK_DEPTH; k++) begin : g_chunk_entry
+    logic older_here;
+    logic younger_here;
+    logic chunk_clock;
+
+    assign older_here = emit_older && (queue_write == 2'(k));
+    assign younger_here = emit_younger && ((queue_write + 2'd1) == 2'(k));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (older_here || younger_here),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clock)
+    );
+
+    always_ff @(posedge chunk_clock) begin
+      chunk_queue[k] <= younger_here ? push_chunk[1] : push_chunk[0];
+    end
   end
 
   // source line arrival

@@ -1,6 +1,7 @@
 module funnel_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         convert_valid,
   input  logic [5:0]   convert_count,
@@ -65,12 +66,22 @@ module funnel_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (convert_valid) begin
-      line_buffer[line_slot[0]] <= current_next;
-    end
-    if (spill) begin
-      line_buffer[!line_slot[0]] <= spill_next;
+  // line buffer gates
+  for (genvar s = 0; s < 2; s++) begin : g_buffer
+    logic buffer_current;
+    logic buffer_clock;
+
+    assign buffer_current = (line_slot[0] == 1'(s));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((convert_valid && buffer_current) || (spill && !buffer_current)),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      line_buffer[s] <= buffer_current ? current_next : spill_next;
     end
   end
 

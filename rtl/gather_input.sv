@@ -1,6 +1,7 @@
 module gather_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         gin_valid,
   input  logic         gin_last,
@@ -138,10 +139,20 @@ module gather_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_valid && (queue_count != 2'(QUEUE_DEPTH))) begin
-      queue_data[queue_write] <= pin_masked;
-      queue_last[queue_write] <= pin_last;
+  // queue entry gates
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_valid && (queue_count != 2'(QUEUE_DEPTH)) && (queue_write == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_data[i] <= pin_masked;
+      queue_last[i] <= pin_last;
     end
   end
 

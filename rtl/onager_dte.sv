@@ -258,6 +258,7 @@ module onager_dte #(
   descriptor_queue u_descriptor_queue (
     .clk                (core_clock_group[0]),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .dsc_valid          (dsc_valid),
     .dsc_ready          (dsc_ready),
     .dsc_data           (dsc_data),
@@ -271,6 +272,7 @@ module onager_dte #(
   gather_input u_gather_input (
     .clk             (core_clock_group[0]),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .gin_valid       (gin_valid),
     .gin_last        (gin_last),
     .gin_data        (gin_data),
@@ -309,6 +311,7 @@ module onager_dte #(
   ) u_descriptor_sequencer (
     .clk                (core_clock_group[2]),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .message_valid      (message_valid),
     .message_ready      (message_ready),
     .message_descriptor (message_descriptor),
@@ -402,6 +405,7 @@ module onager_dte #(
   funnel_packer u_funnel_packer (
     .clk              (core_clock_group[3]),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .convert_valid    (convert_valid),
     .convert_count    (convert_count),
     .convert_last     (convert_last),

@@ -107,6 +107,8 @@ module source_staging #(
   logic [1:0]           load_high_bank;
   logic [255:0]         window_low;
   logic [255:0]         window_high;
+  logic                 window_low_clock;
+  logic                 window_high_clock;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -125,16 +127,27 @@ module source_staging #(
     load_high_bank <= high_bank;
   end
 
+  clock_gate u_window_low_gate (
+    .clk         (clk),
+    .enable      (load_low || shift_low),
+    .test_enable (scan_en),
+    .gated_clk   (window_low_clock)
+  );
+
+  clock_gate u_window_high_gate (
+    .clk         (clk),
+    .enable      (load_high),
+    .test_enable (scan_en),
+    .gated_clk   (window_high_clock)
+  );
+
   // The macro output holds a line for one cycle only, so it is captured then.
-  always_ff @(posedge clk) begin
-    if (load_low) begin
-      window_low <= bank_rdata[load_low_bank];
-    end else if (shift_low) begin
-      window_low <= window_high;
-    end
-    if (load_high) begin
-      window_high <= bank_rdata[load_high_bank];
-    end
+  always_ff @(posedge window_low_clock) begin
+    window_low <= load_low ? bank_rdata[load_low_bank] : window_high;
+  end
+
+  always_ff @(posedge window_high_clock) begin
+    window_high <= bank_rdata[load_high_bank];
   end
 
   assign window_data = {window_high[(WINDOW_BYTES - 32) * 8 - 1:0], window_low};
