@@ -53,7 +53,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - At FF a scan link has about 35 ps of clock-to-output and no logic, so each of about 5,400 links misses hold by about 130 ps under 150 ps of uncertainty. Capture on the scan clocks would put the same uncertainty on every functional short path, and its padding on the crossbar's critical paths.
      - serious
      - Capture runs at speed on the functional clocks. Links are padded on their scan-in branch only, with up to about 20,000 delay cells counted in the outline and in the shift power.
-     - Sign-off slack (hold in shift and capture at FF). Sign-off ir on the padded netlist with ``+test=shift_power``. The flow's shift hold report, read with the clock-gate test enables free.
+     - Sign-off slack (hold in shift and capture at FF). Sign-off ir on the padded netlist with ``+test=shift_power``. The flow's shift hold report, with ``scan_en`` held high and the gated registers timed through their clock gates.
      - passes: hold in shift at FF +5.7 ps and in capture at FF +11.5 ps (sign-off run 1), with 31,067 delay cells, above the 20,000 planned
    * - DR-8
      - Each staging block draws 14 mW in about 7,300 um2 (1.9 W/mm2) under about three bumps of each rail. With one feed point per bump the drop there is about 3.2% against 2.4%.

@@ -76,8 +76,15 @@ proc clock_tree_below {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
         lappend pending [output_net $inst]
+      } elseif {[string match ICG* $master]} {
+        # a clock gate passes the tree on, and is no sink
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pending [output_net $inst]
+        }
+        continue
       } else {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
         set leaf 1

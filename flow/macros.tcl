@@ -65,17 +65,30 @@ proc rail_aligned {master y} {
 proc place_column {names x y_top orientation} {
   set master [[[ord::get_db_block] findInst [lindex $names 0]] getMaster]
   set height [$master getHeight]
-  set y [expr {round([snap_down [expr {$y_top - [llength $names] * $height / double($::dbu)}] $::macro_y_grid] * $::dbu)}]
-  foreach name $names {
+  set start [snap_down [expr {$y_top - [llength $names] * $height / double($::dbu)}] $::macro_y_grid]
+
+  # The raises and stack gaps can carry a column past the top of the core:
+  # it then starts one grid step lower.
+  foreach attempt {0 1} {
+    set y [expr {round(($start - $attempt * $::macro_y_grid) * $::dbu)}]
+    set locations {}
+    foreach name $names {
+      set y [rail_aligned $master $y]
+      lappend locations $y
+      set y [expr {$y + $height + round($::macro_stack_gap * $::dbu)}]
+    }
+    if {$y - round($::macro_stack_gap * $::dbu) <= round($::core_uy * $::dbu)} {
+      break
+    }
+  }
+  if {$y - round($::macro_stack_gap * $::dbu) > round($::core_uy * $::dbu)} {
+    error "column [lindex $names 0] ends above the core"
+  }
+  foreach name $names y $locations {
     set inst [[ord::get_db_block] findInst $name]
-    set y [rail_aligned $master $y]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $::dbu)}] $y
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $height + round($::macro_stack_gap * $::dbu)}]
-  }
-  if {$y > round($::core_uy * $::dbu)} {
-    error "column [lindex $names 0] ends above the core"
   }
 }
 

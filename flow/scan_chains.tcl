@@ -173,15 +173,44 @@ dict for {iterm attached} $members {
   lappend units [list $iterm $weight [expr {$sum / $weight}]]
 }
 
-set target [expr {double([llength $registers]) / $shift_groups}]
+# A sweep from west to east picks the group of each gated bank. The
+# registers on their own then fill every group to its exact share, so that
+# the chains balance across groups too.
+set total [llength $registers]
+set target [expr {double($total) / $shift_groups}]
 set filled $fabric_count
 set group 0
-set moved 0
+set singles {}
+for {set index 0} {$index < $shift_groups} {incr index} {
+  set quota($index) [expr {round(($index + 1) * $target) - round($index * $target)}]
+}
+incr quota(0) -$fabric_count
 foreach unit [lsort -real -index 2 $units] {
   lassign $unit iterm weight
   while {$group < $shift_groups - 1 && $filled + $weight / 2.0 > $target * ($group + 1)} {
     incr group
   }
+  incr filled $weight
+  if {$weight == 1} {
+    lappend singles $unit
+    continue
+  }
+  dict set unit_group $iterm $group
+  incr quota($group) -$weight
+}
+set group 0
+foreach unit $singles {
+  while {$group < $shift_groups - 1 && $quota($group) <= 0} {
+    incr group
+  }
+  dict set unit_group [lindex $unit 0] $group
+  incr quota($group) -1
+}
+
+set moved 0
+foreach unit $units {
+  lassign $unit iterm weight
+  set group [dict get $unit_group $iterm]
   set group_net [lindex $group_nets $group]
   if {[$iterm getNet] ne $group_net} {
     $iterm disconnect
@@ -191,7 +220,6 @@ foreach unit [lsort -real -index 2 $units] {
   foreach register [dict get $members $iterm] {
     dict set group_of $register $group
   }
-  incr filled $weight
 }
 puts "shift groups: $moved clock pins moved, $fabric_count fabric registers in group 0"
 

@@ -42,6 +42,11 @@ proc tree_of {iterm} {
       return fabric
     }
     set net "NULL"
+    set gate [[$driver getInst] findITerm CLK]
+    if {$gate ne "NULL"} {
+      set net [$gate getNet]
+      continue
+    }
     foreach candidate [[$driver getInst] getITerms] {
       if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
         set net [$candidate getNet]
@@ -82,6 +87,10 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set cell [get_full_name [$pin instance]]
   set inst [$block findInst $cell]
+  # clock gates pass the tree on and are not sinks
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
   set tree [tree_of [$block findITerm $name]]
   set column [expr {[dict exists $columns $cell] ? [dict get $columns $cell] : "-"}]
