@@ -14,3 +14,10 @@ set_false_path -hold -from $launching -through $data_pins -to [get_clocks scan_c
 # both enables of every macro at every scan clock edge.
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*"] -filter "direction == input && name != clk"]
 set_false_path -hold -from $launching -through $macro_pins -to [get_clocks scan_clk*]
+
+# In shift scan_en holds every clock gate open through its test enable, so
+# the latch of a gate takes a constant and ENA captures nothing. The shift
+# simulation of the routed netlist shifts every gated register on every edge
+# of its group clock.
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+set_false_path -hold -from $launching -through $enable_pins -to [get_clocks scan_clk*]
