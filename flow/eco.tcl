@@ -14,7 +14,9 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL}
+# The repair may swap to SLVT, which the earlier stages keep for the chain
+# heads, since the layout uses well under 1% of the 32% it may have.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 
 # extracted wires, read for each corner
 proc extract_routes {name} {
@@ -47,7 +49,6 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   exit
 }
 
-# cells and pins before the repair
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -55,101 +56,110 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
 
-# repair on the extracted routes
-# The margins cover the difference between the router's extraction and
-# sign-off's. Setup is repaired first, since hold cells then take setup
-# slack that the setup repair would not give back.
-set keepouts [lift_keepouts]
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Only new and resized cells move, so the wires of the other cells stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
+# The new routes can take back a few picoseconds that the repair won on its
+# estimates, so a second round repairs what the first leaves.
+for {set round 1} {$round <= 2} {incr round} {
+  # cells and pins before the repair
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Each net whose pins changed or moved loses its wire, and is routed again.
-set moved {}
-set resized 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    dict set moved $name 1
-  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
+  # repair on the extracted routes
+  # The margins cover the difference between the router's extraction and
+  # sign-off's. Setup is repaired first, since hold cells then take setup
+  # slack that the setup repair would not give back.
+  set keepouts [lift_keepouts]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Only new and resized cells move, so the wires of the other cells stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
     }
-    dict set moved $name 1
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
-set rerouted 0
-foreach net [$block getNets] {
-  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Each net whose pins changed or moved loses its wire, and is routed again.
+  set moved {}
+  set resized 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set moved $name 1
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+      dict set moved $name 1
+    }
+  }
+  set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
       }
     }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  puts $report "repair: $added cells added, $resized resized, $removed removed, $rerouted nets routed again"
+
+  file delete -force $eco_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
+  if {[file exists $eco_dir/eco_congestion.rpt] && [file size $eco_dir/eco_congestion.rpt] > 0} {
+    error "the ECO's global route leaves overflow, see eco_congestion.rpt"
+  }
+  restore_keepouts $keepouts
+
+  detailed_route -output_drc $eco_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  set drc_count 0
+  if {[file exists $eco_dir/eco_drc.rpt]} {
+    set drc_report [open $eco_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^violation type:} [read $drc_report]]
+    close $drc_report
+  }
+  check_antennas -report_file $eco_dir/eco_antenna.rpt
+
+  # timing on the new routes
+  extract_routes eco_after
+  lassign [func_slack] setup_after hold_after
+  puts $report "detailed route: $drc_count violations"
+  puts $report [format "after: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_after $hold_after]
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_after_paths.rpt
+  report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_after_paths.rpt
+  if {$drc_count > 0 || ($setup_after >= 0.0 && $hold_after >= 0.0)} {
+    break
   }
 }
-puts $report "repair: $added cells added, $resized resized, $removed removed, $rerouted nets routed again"
-
-file delete -force $eco_dir/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
-if {[file exists $eco_dir/eco_congestion.rpt] && [file size $eco_dir/eco_congestion.rpt] > 0} {
-  error "the ECO's global route leaves overflow, see eco_congestion.rpt"
-}
-restore_keepouts $keepouts
-
-detailed_route -output_drc $eco_dir/eco_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
-set drc_count 0
-if {[file exists $eco_dir/eco_drc.rpt]} {
-  set drc_report [open $eco_dir/eco_drc.rpt]
-  set drc_count [regexp -all -line {^violation type:} [read $drc_report]]
-  close $drc_report
-}
-check_antennas -report_file $eco_dir/eco_antenna.rpt
-
-# timing on the new routes
-extract_routes eco_after
-lassign [func_slack] setup_after hold_after
-puts $report "detailed route: $drc_count violations"
-puts $report [format "after: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_after $hold_after]
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_after_paths.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_after_paths.rpt
 close $report
 puts [exec cat $eco_dir/eco.rpt]
 report_design_area
