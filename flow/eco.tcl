@@ -11,8 +11,6 @@ read_db $result_dir/route.odb
 set block [ord::get_db_block]
 set_layer_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 # The repair may swap to SLVT, which the earlier stages keep for the chain
 # heads, since the layout uses well under 1% of the 32% it may have.
@@ -32,7 +30,11 @@ proc func_slack {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# The constraints follow the parasitics, so that the port budgets' reference
+# registers are picked on the extracted wires, as sign-off picks them.
 extract_routes eco_before
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 lassign [func_slack] setup_before hold_before
 set report [open $eco_dir/eco.rpt w]
 puts $report [format "before: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_before $hold_before]

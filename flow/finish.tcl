@@ -10,9 +10,6 @@ read_corners {slow fast}
 read_db $result_dir/eco.odb
 set block [ord::get_db_block]
 set_layer_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 # The pin keep-outs only guided placement, and the placement check reads a
 # partial blockage as a full one, so the final layout carries none.
@@ -40,6 +37,9 @@ write_spef $result_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $result_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1 > $result_dir/final_timing.rpt
 report_tns -digits 1 >> $result_dir/final_timing.rpt

@@ -21,8 +21,15 @@ read_db $work_dir/$input
 set block [ord::get_db_block]
 set_layer_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+
+# On extracted wires the constraints are read after the parasitics, so that
+# the port budgets' reference registers are picked as sign-off picks them.
+# Read before, they took other registers, and a chain head that the flow saw
+# 5.4 ps above its margin missed hold by 8.5 ps at sign-off.
+if {!$routed} {
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layer M5
 
@@ -61,6 +68,8 @@ proc estimate_wires {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
   } else {
     estimate_parasitics -placement
   }

@@ -8,9 +8,9 @@ read_corners {fast}
 read_db $result_dir/final.odb
 set_layer_parasitics
 set ::clock_tree_built 1
+read_spef $result_dir/final.spef
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $result_dir/final.spef
 
 proc hold_summary {label pins} {
   set worst 1e9
