@@ -20,7 +20,7 @@ module descriptor_queue (
   logic        unit_reset;
   logic        input_valid;
   logic [63:0] input_descriptor;
-  logic [63:0] entry [DEPTH];
+  logic [DEPTH-1:0][63:0] entry;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  entry_count;

@@ -301,7 +301,7 @@ module descriptor_sequencer #(
   end
 
   // field queue
-  field_t      field_queue [FIELD_DEPTH];
+  field_t [FIELD_DEPTH-1:0] field_queue;
   logic [1:0]  field_write;
   logic [1:0]  field_read;
   logic [2:0]  field_count;
@@ -451,7 +451,7 @@ module descriptor_sequencer #(
   end
 
   // combiner slots and chunk queue
-  chunk_t      chunk_queue [CHUNK_DEPTH];
+  chunk_t [CHUNK_DEPTH-1:0] chunk_queue;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [8:0]  pushed_line;

@@ -25,7 +25,7 @@ module funnel_packer (
   end
 
   // line buffers by slot parity
-  logic [255:0] line_buffer [2];
+  logic [1:0][255:0] line_buffer;
   logic [7:0]   line_slot;
   logic [4:0]   fill;
   logic         dirty;

@@ -58,8 +58,8 @@ module gather_input (
   end
 
   // gather queue
-  logic [255:0] queue_data [QUEUE_DEPTH];
-  logic         queue_last [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][255:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]        queue_last;
   logic [1:0]   queue_read;
   logic [1:0]   queue_write;
   logic [1:0]   queue_count;
