@@ -58,7 +58,7 @@ Test protocol
 
 The NIC's test program shifts every block at once, so each engine shifts its four groups on separate edges to spread the supply current. The NIC's test clock controller supplies the stagger. It drives one shift clock for each group, with rising edges 1.25 ns apart in the order group 0 to group 3, and stops them outside shift. The block cannot make these edges from one clock, because a delay line's spread between FF and SS would close the gap from group 3 to the next group 0. The block is built to keep the arrivals of neighbouring groups at least 1.0 ns apart at every corner, provided that the edges reach its pins 1.25 ns apart.
 
-There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to shift group g = c div 4, so it shifts on ``scan_clk<g>``. The chains are balanced within 5%, at about 390 registers each on the planned register count. ``scan_out`` is held low while ``scan_en`` is low. The chain order is given in the scan report of each layout.
+There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to shift group g = c div 4, so it shifts on ``scan_clk<g>``. The chains are balanced within 5%, at about 390 registers each on the planned register count. ``scan_out`` is held low while ``scan_en`` is low. The 20 clock gates of the wide banks take ``scan_en`` as their test enable, so every gated register shifts on each edge of its group clock, and in capture each gate follows its functional enable. The chain order is given in the scan report of each layout.
 
 While the chains shift, both resets are held released, and the functional pins are exchanged at the stagger. The tester changes a functional input no later than 355 ps after the edge of the group before the one that captures it (``scan_clk3`` for the west and south inputs, ``scan_clk2`` for ``pkt_ready``), and strobes a functional output no earlier than the edge of the group after the one that launches it (``scan_clk1`` for the west and south outputs, ``scan_clk0`` of the next period for the packet outputs). A strobe on the launching group's own edge would need hold padding on the gather and packet paths that the functional budgets cannot spare.
 

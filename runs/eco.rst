@@ -6,8 +6,10 @@ finish. It extracts the routed layout and reads the parasitics for SS and FF.
 Where func setup at SS or func hold at FF is below 5 ps on those wires, it
 repairs setup and then hold, lets only the new and resized cells move, takes
 the wires off every net whose pins changed or moved, and has the router
-route those nets again. It extracts once more and stops with an error if
-setup or hold is still negative or the router leaves a violation. A layout
+route those nets again. It extracts once more, makes a second round of the
+same where setup or hold is still negative, and stops with an error if either
+is negative after it or the router leaves a violation. The repair may use
+SLVT cells. A layout
 that meets both margins is written out as it was routed. The 5 ps margins
 cover the difference between the router's extraction and sign-off's, which
 read hold at FF 2 ps lower on run 13.
@@ -91,3 +93,31 @@ func again after the shift pass. The finish stage's report does, and read
 22.3 ps for setup and 15.4 ps for hold on the case. The main layout's
 figures are those of sign-off run 4. The other checks of sign-off, drc among
 them, were not run on the case layout.
+
+Gated layout
+------------
+
+On the layout of the clock-gated netlist (run 15 of the layout runs) the main
+flow's ECO stage again found both margins met and changed nothing. The
+wider-margin case started further out, at -13.4 ps of setup (``pkt_ready``
+into the packet queue) and -3.9 ps of hold (``gin_data[52]`` into its port
+register), and one round of repair without SLVT cells left -3.7 ps. The
+stage now lets the repair use SLVT cells, which the earlier stages keep for
+the chain heads, and repairs a second time on the extracted routes of the
+first round where a miss is left.
+
+=============  ======  ======  =====  =======  ======  ===  ======  ======
+Case, round    Setup   Hold    Cells  Cells    Nets    DRC  Setup   Hold
+               before  before  added  resized  routed       after   after
+               (ps)    (ps)                    again        (ps)    (ps)
+=============  ======  ======  =====  =======  ======  ===  ======  ======
+wider, 1       -13.4   -3.9    1016   72       625     0    -0.5    4.6
+wider, 2       -0.5    4.6     40     9        39      0    0.9     5.0
+out of reach   -143.4  11.1    140    59       144     0    -129.2  14.1
+=============  ======  ======  =====  =======  ======  ===  ======  ======
+
+The out-of-reach row sums both rounds, and the stage failed as the case asks.
+The shift pass of the wider case added 12 SLVT buffers on chain heads and 4
+HB4xp67, and the finished case layout keeps 5.1 ps of hold on the links and
+7.5 ps on the scan outputs in shift at FF. Sign-off was not run on the case
+layout of the gated netlist.

@@ -32,9 +32,15 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 12   D        chain-head margin 15 ps before routing  GDS          17.8      0.0       13.5     0         0    87,119  24,587
 13   D        scan port buffers named without bus     GDS          17.8      0.0       13.5     0         0    87,119  24,587
               indices
+14   E        wide banks clock-gated in the RTL       GDS          5.4 e     0.0       16.1     0         0    84,951  24,297
+15   E        gated banks whole in the shift groups,  GDS          9.6       0.0       11.1     0         0    85,528  24,381
+              table macros back on the core
+16   E        constraints read after the parasitics   GDS          21.1      0.0       4.9 e    0         0    85,707  24,395
+              on extracted wires
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
-i: ideal clocks. g: global-route estimate. d: with the platform's 25% capacity
+i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
+(setup -17.8 ps before it in run 14, hold 0.3 ps in run 16). d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
 Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
@@ -59,10 +65,23 @@ Run  Scan links in shift at FF
      ps, behind a chain-head padding 25 to 31 ps over its margin
 12   every link meets hold (worst 9.8 ps, a chain head), and every chain
      head meets func setup (worst 17.8 ps)
+14   a chain head misses func setup by 17.8 ps before the ECO stage, which
+     repairs it, and every link meets hold after it
+15   every link meets hold (worst 5.4 ps), and every chain head meets func
+     setup (worst 10.1 ps), as the flow read them; sign-off found three
+     chain heads short by up to 8.5 ps
+16   every link meets hold (worst 5.8 ps), with the reference registers
+     picked on the extracted wires
 ===  ===================================================================
 
+Netlist E is the RTL of commit 5ab9fba, whose wide load-enable banks are
+clock-gated (Clock gating of the wide banks). Run 14 failed the floorplan
+check on chain balance (7.7%) and on the table macros, which lay below the
+core, and run 15 passed it.
+
 The records are M6 over the staging columns, Core and fabric clock trees,
-Scan link hold in shift, RTL freeze and Sign-off runs. Runs 1 to 11 did not go
+Scan link hold in shift, RTL freeze, Clock gating of the wide banks and
+Sign-off runs. Runs 1 to 11 did not go
 through sign-off. Run 12 went through sign-off's slack and electrical checks,
 and run 13 through the full sign-off (Sign-off runs).
 

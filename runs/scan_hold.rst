@@ -67,3 +67,25 @@ with the scan ports' timing against group 0 or group 3, and a further 327
 functional outputs fail the same way. These paths were not padded: in func the
 same inputs have the port budgets of 355 to 445 ps, and 130 ps of padding at
 FF would cost about 300 ps at SS on them. They stay open for the constraints.
+
+Reference registers on extracted wires
+--------------------------------------
+
+The constraints time the scan ports against a register of the group that
+sits near the mean clock arrival, and that register is picked when the
+constraints are read. The flow's routed stages read them before the
+parasitics, so they picked on other arrivals than sign-off, which reads the
+parasitics first. On the clock-gated layout (run 15 of the layout runs) the
+flow saw every link at least 5.4 ps above hold in shift at FF, and sign-off's
+run found three chain heads short, the worst by 8.5 ps::
+
+    fail hold/shift/FF: -0.008485 ns (at least 0), scan_in[4] to u_descriptor_sequencer.entry_base[4]$_DFF_P_/SI;
+        3 of 9314 endpoints miss, by 0.01783 ns in all
+
+On the same layout and extraction the router's timer read 5.5 ps for that
+head with the constraints read first and -7.1 ps with the parasitics read
+first. The top-up on extracted routes, the ECO stage and the finish stage's
+reports now read the constraints after the parasitics. On run 16 the last
+top-ups added 17 cells to the heads and the links, the ECO stage repaired
+func hold at FF from 0.3 ps to 4.9 ps with 175 cells, its shift pass added 3
+SLVT buffers, and the finished layout keeps 5.8 ps on the links.

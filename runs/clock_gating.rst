@@ -1,0 +1,90 @@
+Clock gating of the wide banks
+==============================
+
+Onager-DTE architecture plans clock gates behind the ``clock_gate`` wrapper,
+with ``scan_en`` as their test enable, and keeps each gate with its registers
+in one shift group. The RTL of the first freeze (3e26e83) instantiated none,
+so every register with an enable held its value through a multiplexer in
+front of D and was clocked on every cycle. Commit 5ab9fba gates the wide
+load-enable banks with 20 gates over 2,646 of the 8,037 registers (Onager-DTE
+architecture, Scan, lists them). Port registers, synchronizers, registers with
+a reset and the fabric-clock registers stay ungated.
+
+RTL and synthesis
+-----------------
+
+The bench passed all twelve runs unchanged. A side-by-side run of the frozen
+and the gated RTL through every bench run, in a scratch wrapper that is not
+kept in the project, showed no difference at any output on any clock edge. Coverage stayed at 100% of lines and 99.75% of
+branches. Synthesis gave 44,381 cells (8,037 registers) against 47,827, since
+the hold multiplexers are gone, and the equivalence check proved the placed
+netlist equal to the RTL in 33 seconds.
+
+The mutant check caught 27 of 30 in the draw and 20 of 20 in control logic.
+The three survivors were set aside or proved harmless on the frozen RTL. On
+the gated RTL the mutant prover reads the gated arrays, written from several
+gated clocks, as a memory that it cannot model, so it settles none of them.
+No test can catch any of the three:
+
+* the ready comparison of the descriptor queue with bit 1 of its sum held at
+  zero, since a 3-bit value is below 4 exactly when bit 2 is clear;
+* the packer's empty-line test with bit 4 of the fill held at zero, in the
+  copy of that test that feeds byte 30 alone, which is zero above the fill
+  whenever the fill is 16;
+* the chip enable of output staging bank 3 left open while ``scan_en`` is
+  high, which only lets the macro read in shift, where the core is held in
+  reset and its write enable stays closed.
+
+A fault that zeroes the first 16 bytes of a half-full line, as the second
+survivor would in every byte, fails 10 of the 12 runs.
+
+Layout
+------
+
+Run 14 of the run table, the first layout of the gated netlist, failed the
+project's floorplan check twice. The sweep that forms the shift groups moved
+each gated bank whole, up to 257 registers at once, so the groups held 24% to
+26% of the registers and the chains 482 to 522 (7.7% apart, limit 5%). The
+groups now take each gated bank by the sweep and then fill every group to its
+exact share with the registers that are clocked on their own, which gives
+chains of 502 and 503. The smaller core also put both table macros 2.16 um
+below the core, because the column placement had started to reserve room for
+the rail raise at the top of the core. A column now starts one grid step
+lower only where the raise would carry it past the core's top edge.
+
+Sign-off's slack check on run 15 found 19 clock gate enables short of hold in
+shift at FF, worst -31 ps, all in the descriptor queue, whose write pointer
+drives the entry gates through one AND gate under the scan clocks' 150 ps of
+uncertainty::
+
+    fail hold/shift/FF: -0.031229 ns (at least 0), u_descriptor_queue.write_pointer[1]$_DFFE_PP_/QN
+        to u_descriptor_queue.g_entry[0].u_gate.u_cell/ENA; 19 of 9334 endpoints miss
+
+In shift ``scan_en`` holds every gate open, so the gate's latch takes a
+constant and ENA captures nothing. The shift constraints drop the hold check
+there, as they already do at the D pins and the macro inputs, and the shift
+simulation of the routed netlist shifts every gated register on every edge
+of its group clock.
+
+=======================================  ===============  ===============
+Figure                                   Run 13 (3e26e83)  Run 15 (gated)
+=======================================  ===============  ===============
+Synthesized cells                        47,827           44,381
+Placed cells, without taps and fill      87,119           85,528
+Area, macros included                    24,587 um2       24,381 um2
+Die                                      302.45 x 153.36  299.70 x 152.28
+Scan hold cells                          31,067           31,044
+Func setup at SS, extracted (flow)       +17.8 ps         +9.6 ps
+Func hold at FF, extracted (flow)        +13.5 ps         +11.1 ps
+Core clock insertion at SS, latest       303.0 ps         322.8 ps
+Core clock skew at SS                    36.9 ps          41.4 ps
+M6 over the busiest staging column       41.9% of clear   37.9% of clear
+=======================================  ===============  ===============
+
+The flow figures are from the ECO stage's report on the extracted routes,
+the clock figures from ``make clock-report``, and M6 from the route stage.
+The worst func paths at SS are still those from ``pkt_ready`` into the
+packet queue and from ``scan_in`` into the padded chain heads. The gates are
+clocked 100 to 150 ps ahead of their registers at SS, and none of the 25
+paths of the ECO stage's report ends at a gate enable. Sign-off's figures for
+the gated layout are in Sign-off runs.
