@@ -30,20 +30,26 @@ proc func_slack {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # The constraints follow the parasitics, so that the port budgets' reference
 # registers are picked on the extracted wires, as sign-off picks them.
 extract_routes eco_before
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 lassign [func_slack] setup_before hold_before
+set misses_before [electrical_misses]
 set report [open $eco_dir/eco.rpt w]
-puts $report [format "before: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_before $hold_before]
+puts $report [format "before: setup %.1f ps, hold %.1f ps (func, extracted routes), %d slew or capacitance misses" \
+  $setup_before $hold_before $misses_before]
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_before_paths.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_before_paths.rpt
 
 # A layout that meets its margins leaves the stage untouched, so the final
 # database stays the one the router wrote.
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $misses_before == 0} {
   puts $report "no repair: both slacks meet the ECO margins ($eco_setup_margin ps setup, $eco_hold_margin ps hold)"
   close $report
   puts [exec cat $eco_dir/eco.rpt]
@@ -74,10 +80,13 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # repair on the extracted routes
   # The margins cover the difference between the router's extraction and
-  # sign-off's. Setup is repaired first, since hold cells then take setup
-  # slack that the setup repair would not give back.
+  # sign-off's. Slew and capacitance come first, because a hold buffer put
+  # in on estimated wires can meet a long routed net. Setup is repaired
+  # before hold, since hold cells then take setup slack that the setup
+  # repair would not give back.
   set keepouts [lift_keepouts]
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -154,11 +163,13 @@ for {set round 1} {$round <= 2} {incr round} {
   # timing on the new routes
   extract_routes eco_after
   lassign [func_slack] setup_after hold_after
+  set misses_after [electrical_misses]
   puts $report "detailed route: $drc_count violations"
-  puts $report [format "after: setup %.1f ps, hold %.1f ps (func, extracted routes)" $setup_after $hold_after]
+  puts $report [format "after: setup %.1f ps, hold %.1f ps (func, extracted routes), %d slew or capacitance misses" \
+    $setup_after $hold_after $misses_after]
   report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $eco_dir/eco_after_paths.rpt
   report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $eco_dir/eco_after_paths.rpt
-  if {$drc_count > 0 || ($setup_after >= 0.0 && $hold_after >= 0.0)} {
+  if {$drc_count > 0 || ($setup_after >= 0.0 && $hold_after >= 0.0 && $misses_after == 0)} {
     break
   }
 }
@@ -167,6 +178,7 @@ puts [exec cat $eco_dir/eco.rpt]
 report_design_area
 
 write_db $eco_dir/eco_func.odb
-if {$drc_count > 0 || $setup_after < 0.0 || $hold_after < 0.0} {
-  error [format "the ECO leaves %d routing violations, setup %.1f ps and hold %.1f ps" $drc_count $setup_after $hold_after]
+if {$drc_count > 0 || $setup_after < 0.0 || $hold_after < 0.0 || $misses_after > 0} {
+  error [format "the ECO leaves %d routing violations, setup %.1f ps, hold %.1f ps and %d slew or capacitance misses" \
+    $drc_count $setup_after $hold_after $misses_after]
 }
