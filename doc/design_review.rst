@@ -18,49 +18,49 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Three-line gather queue, with ``gin_ready`` registered from its free count and the line credits. The window advances by reading only the new line, so a conflict costs one cycle and then moves the write off the read bank.
      - ``+test=bank_conflict`` (descriptor 4 and 5 lines behind the data, aligned 1:1 stream), every byte checked. RTL assertion that every accepted line is written.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-2
      - With 2-byte fields widened to 4 bytes the engine takes 16 source bytes a cycle while the DMA sends 32, so line k waits 9 + k cycles, and a bound counted from arrival cannot be met. A packer that holds a partial line adds the wait for later data.
      - serious
      - The bound counts from the acceptance of the last gather line a byte depends on, while the sequencer waits for data and the packet port does not push back. The packer writes incomplete lines to output staging, under the rule of DR-16.
      - ``+test=latency`` (one idle cycle on ``gin_valid``, a 16-byte fill offset), with the 14-cycle check at the port. RTL assertion of the 10-cycle bound in every run.
-     - passes (bench and its assertion, sign-off run 1)
+     - passes (bench and its assertion, sign-off runs 1 to 7)
    * - DR-3
      - Signed narrowing from 4 to 2 bytes. +32768 and -32769 raise the same overflow flag, and the kept bytes (0x8000, 0x7FFF) have the wrong sign, so both saturate the wrong way. The dropped bytes are not among the 32 crossbar outputs.
      - serious
      - The crossbar stage has its own per-element selects and sends two flags per element (source sign, overflow) to the conversion lanes. These selects are counted with the crossbar.
      - ``+test=conversion``: max, max+1, min and min-1 for every size pair, signed and unsigned, in both byte orders, against the reference model.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-4
      - After an odd number of accesses both toggle pairs hold 1. A core reset alone clears the core's copies, so the next AHB access completes at once on the stale acknowledge with old data, and each later access on the previous one's acknowledge. A fabric reset alone makes the core repeat an access to address 0.
      - serious
      - Each domain sends a ready level through a synchronizer, raised only after its own toggles are cleared. Replaced by the link of DR-15.
      - ``+test=core_reset`` and ``+test=fabric_reset``: each reset alone in mid-traffic and in the middle of an AHB access, and an access in the first cycle after the reset ends.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-5
      - The two 32-bit writes of a table entry reach the two macros about 11 core cycles apart. A message that starts in the gap reads the new element size with the old count and walks past its source data.
      - serious
      - The low word is held and both macros are written on the high-word write. An entry may change only while no queued or active message uses it, and otherwise each walk uses the whole old or the whole new entry. An AHB access waits at most 8 core cycles for the table.
      - ``+test=table``: an entry rewritten while messages using it are queued, and AHB table reads under full-rate traffic within 24 ``hclk`` cycles.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-6
      - A packet read decided in one cycle arrives three cycles later, and the macro output cannot hold a line. With a two-entry skid and ``pkt_ready`` low for two cycles one line is lost. With two credits the rate falls to 21.3 bytes a cycle.
      - serious
      - Three-entry packet queue at the east edge, read against its free count.
      - ``+test=backpressure`` (random ``pkt_ready`` with runs of one and two low cycles), every byte checked. The ``+test=workload`` rate figure.
-     - passes (bench, workload rate 32.0, sign-off run 1)
+     - passes (bench, workload rate 32.0, sign-off runs 1 to 7)
    * - DR-7
      - At FF a scan link has about 35 ps of clock-to-output and no logic, so each of about 5,400 links misses hold by about 130 ps under 150 ps of uncertainty. Capture on the scan clocks would put the same uncertainty on every functional short path, and its padding on the crossbar's critical paths.
      - serious
      - Capture runs at speed on the functional clocks. Links are padded on their scan-in branch only, with up to about 20,000 delay cells counted in the outline and in the shift power.
      - Sign-off slack (hold in shift and capture at FF). Sign-off ir on the padded netlist with ``+test=shift_power``. The flow's shift hold report, with ``scan_en`` held high and the gated registers timed through their clock gates.
-     - passes: hold in shift at FF +5.7 ps and in capture at FF +11.5 ps (sign-off run 1), with 31,067 delay cells, above the 20,000 planned
+     - passes: hold in shift at FF +7.2 ps and in capture at FF +14.5 ps (sign-off run 7), with 31,157 delay cells, above the 20,000 planned
    * - DR-8
      - Each staging block draws 14 mW in about 7,300 um2 (1.9 W/mm2) under about three bumps of each rail. With one feed point per bump the drop there is about 3.2% against 2.4%.
      - serious
      - Each bump is modelled as feed points on every M9 strap under a 16 um pad, and the M8 and M9 mesh is densest over the staging blocks.
      - Sign-off ir in the functional and the shift configuration, with the drop map kept in the run record.
-     - passes: worst drop 1.74% in the functional and 0.69% in the shift configuration (sign-off run 1 and the shift IR run), with the drop maps in the run record
+     - passes: worst drop 1.64% in the functional and 0.66% in the shift configuration (sign-off run 7 and its shift IR run), with the drop maps in the run record
    * - DR-9
      - Sign-off holds each port register within 44 ps of the mean clock arrival at every corner. The gather registers sit beside the clock root and the packet registers at the far end, so a spread that meets the 80 ps skew target fails the east column.
      - serious
@@ -72,7 +72,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Each staging block is a facing pair with a central channel, so no column uses more than about 35% of M6, and M6 carries no strap over the macros.
      - Floorplan check (macro orientation, keep-outs). M6 congestion over each macro in the first placement run record. Sign-off routing, with no overflow at detailed route.
-     - passes: no overflow, routing clean (sign-off run 1). The busiest column uses 29.4% of its M6 tracks, which is 41.9% of the tracks clear of straps
+     - passes: no overflow, routing clean (sign-off run 7). The busiest column uses 26.6% of its M6 tracks, which is 37.9% of the tracks clear of straps
    * - DR-11
      - The fabric-clock registers shift on ``scan_clk0`` through a tree of about 90 ps while the core group trees reach 350 ps, so the gap from group 3 to the next group 0 falls to 0.99 ns.
      - minor
@@ -84,37 +84,37 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - minor
      - The budget is stated as 700 ps. The crossbar's estimate of 550 ps keeps about 150 ps.
      - Placed timing of the trial netlist at SS. Sign-off slack.
-     - passes: func setup at SS +29.1 ps (sign-off run 1)
+     - passes: func setup at SS +12.9 ps (sign-off run 7)
    * - DR-13
      - With sequencer priority a train of short fields keeps ``hreadyout`` low without limit. With AHB priority each access costs a cycle of output.
      - minor
      - The sequencer has priority, and an AHB access takes the table after at most 8 core cycles.
      - ``+test=table``, the table reads under full-rate traffic of DR-5.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-14
      - A field goes back to an earlier line (field 0 walks lines 0 to 39, field 1 starts again at line 0). Lines freed as the window passes them are overwritten before field 1 reads them. Lines that are never freed, or a message longer than 256 lines waiting for a line it cannot store, fill source staging and hang the engine.
      - serious
      - The lines of a message are held until its last element is read, then released through its ``gin_last`` line. Elements beyond line 255 or beyond the message's last line are range errors, and the engine never waits for a line it cannot hold.
      - ``+test=range``: the field that steps back, byte by byte, with more than 256 lines passing through, and a message longer than 256 lines, checking the range error, ``ERRORS``, ``irq`` and the messages that follow.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-15
      - A core reset of three cycles ends before the AHB side sees the core's ready level low, or the AHB side clears its request toggle one ``hclk`` edge late. The core then sees a request against its own cleared toggle and repeats the last access, and a stray acknowledge can end a later read with stale data. After a fabric reset alone, the cleared request toggle can pass its synchronizer one cycle before the fabric's ready level falls.
      - serious
      - Each side sends a reset request and a reset acknowledge through synchronizers that are not reset. A side is up only when neither request is seen, holds its toggle at zero otherwise, and acts on a toggle change only after two consecutive cycles with no request from the other side (Onager-DTE architecture, Link between the domains).
      - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset. ``+test=fabric_reset`` with the same structure.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-16
      - Sparse data arriving every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte in every cycle. A packer that writes its incomplete line only in a cycle without new bytes holds byte 0 for 32 cycles, beyond the 10-cycle bound.
      - serious
      - The packer writes its incomplete line once after each change, even while bytes keep arriving, and a read of the same output bank delays that write by at most one cycle.
      - ``+test=latency``, sparse case, with the final line at the port within 14 cycles. RTL assertion that no byte stays in the packer beyond the bound.
-     - passes (bench and its assertion, sign-off run 1)
+     - passes (bench and its assertion, sign-off runs 1 to 7)
    * - DR-17
      - The two resets are released at different times, for example the core reset 30 ns before the fabric reset. In the first form of the DR-15 fix (one ready level each way and a four-state link machine) the core side sees the fabric's level low and moves to ARM, and the fabric side then starts in DOWN and sees the core's level already high. DOWN waits for a low level and ARM for a high one, so both sides wait for ever and every AHB access gets ERROR. A search of both clocks with late-resolving synchronizers also found an access carried out twice. Found while the link was written down and designed.
      - serious
      - The link of DR-15 as built: each reset request is acknowledged by an echo that does not depend on the answering side's state, so it is answered in any order of release.
      - ``+test=core_reset`` and ``+test=fabric_reset`` with the two resets released about 30 ns apart, in both orders, followed by a checked access.
-     - passes (bench, sign-off run 1)
+     - passes (bench, sign-off runs 1 to 7)
    * - DR-18
      - At power-up the core reset is released before the fabric has echoed the core's reset request, so the acknowledge that the core samples holds no known value, while the settle history of the request, which is not reset, has not yet filled. In four-state simulation of the routed netlist the request then stays unknown, and ``dsc_ready`` with it, after resets of four edges each. Every two-state start recovered, and the RTL hid the case, because an ``if`` on an unknown condition takes the false branch. Found by the four-state reset check after the first full pass.
      - minor

@@ -38,6 +38,18 @@ No test can catch any of the three:
 A fault that zeroes the first 16 bytes of a half-full line, as the second
 survivor would in every byte, fails 10 of the 12 runs.
 
+Sign-off's register comparison (rtl) could not read the same arrays either,
+and failed to run in the first sign-off run of the gated layout::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Commit c67c4d0 therefore declares the gated queues and buffers as packed
+arrays. The registers, their function and the 44,381 cells are unchanged, and
+the rtl check then passed (6 of 6). On the packed RTL the mutant check of sign-off
+run 7 caught 30 of 30 and 20 of 20 in control logic. It proved the descriptor
+queue's comparison equivalent, and set aside the other two by its rule for
+reads that no output uses and for scan mode, and drew others in their place.
+
 Layout
 ------
 

@@ -9,7 +9,8 @@ the wires off every net whose pins changed or moved, and has the router
 route those nets again. It extracts once more, makes a second round of the
 same where setup or hold is still negative, and stops with an error if either
 is negative after it or the router leaves a violation. The repair may use
-SLVT cells. A layout
+SLVT cells. Slew and capacitance misses on the extracted routes start a
+repair too, and are repaired first. A layout
 that meets both margins is written out as it was routed. The 5 ps margins
 cover the difference between the router's extraction and sign-off's, which
 read hold at FF 2 ps lower on run 13.
@@ -121,3 +122,19 @@ The shift pass of the wider case added 12 SLVT buffers on chain heads and 4
 HB4xp67, and the finished case layout keeps 5.1 ps of hold on the links and
 7.5 ps on the scan outputs in shift at FF. Sign-off was not run on the case
 layout of the gated netlist.
+
+Slew and capacitance
+--------------------
+
+Sign-off's electrical check on run 17 of the layout runs found two hold
+buffers over the 320 ps slew limit at SS::
+
+    fail slew/func/SS: 2 pins over; worst hold42201/Y 0.3672 ns (at most 0.32), hold42215/Y 0.3201 ns (at most 0.32)
+
+The route stage had put them in on estimated wires, each on one bit of the
+source staging write data, which runs to the same pin of all four banks. The
+stage now also counts slew and capacitance misses on the extracted routes,
+repairs them ahead of setup and hold, and fails if any is left. On that
+layout the first round left one of the two and the second cleared it, with
+setup unchanged at 9.7 ps and hold from 12.5 to 13.6 ps (run 18 of the
+layout runs).

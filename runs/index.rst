@@ -37,10 +37,13 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
               table macros back on the core
 16   E        constraints read after the parasitics   GDS          21.1      0.0       4.9 e    0         0    85,707  24,395
               on extracted wires
+17   F        gated arrays declared packed            GDS          9.7       0.0       12.5     0         0    84,998  24,295
+18   F        ECO repairs slew and capacitance        GDS          9.7       0.0       13.6 e   0         0    85,092  24,302
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
-(setup -17.8 ps before it in run 14, hold 0.3 ps in run 16). d: with the platform's 25% capacity
+(setup -17.8 ps before it in run 14, hold 0.3 ps in run 16, two slew misses in
+run 18). d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
 Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
@@ -72,12 +75,18 @@ Run  Scan links in shift at FF
      chain heads short by up to 8.5 ps
 16   every link meets hold (worst 5.8 ps), with the reference registers
      picked on the extracted wires
+17   every link meets hold (worst 7.0 ps), and every scan output (worst
+     5.7 ps)
 ===  ===================================================================
 
 Netlist E is the RTL of commit 5ab9fba, whose wide load-enable banks are
 clock-gated (Clock gating of the wide banks). Run 14 failed the floorplan
 check on chain balance (7.7%) and on the table macros, which lay below the
-core, and run 15 passed it.
+core, and run 15 passed it. Netlist F is the same RTL with the gated queues
+and buffers declared as packed arrays (commit c67c4d0), which synthesis maps
+to the same 44,381 cells under other register names. Run 17 went through
+sign-off run 6, whose electrical check found two hold buffers over the slew
+limit, and run 18 is the same layout after the ECO stage repaired them.
 
 The records are M6 over the staging columns, Core and fabric clock trees,
 Scan link hold in shift, RTL freeze, Clock gating of the wide banks and

@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5ab9fba. The frozen sources are the files under
+The RTL is frozen at commit c67c4d0. The frozen sources are the files under
 ``rtl/`` that design.json lists and the macro models under ``macros/``. An RTL
 change needs a reason from a timing or sign-off report, a case of the design
 review or a failing test, and its commit names that reason.
@@ -14,24 +14,27 @@ changes that the runs called for were made before it, in commit 3e26e83: the
 sequencer's credit and lane paths and the crossbar's flag path, which had set
 the period.
 
-The only change since is commit 5ab9fba, which gates the clock of the wide
+Two changes followed. Commit 5ab9fba gates the clock of the wide
 load-enable banks. Its reason is a review of the RTL against Onager-DTE
 architecture, which plans clock gates with ``scan_en`` as their test enable
 and keeps each gate with its registers in one shift group, where the RTL of
 3e26e83 had none. The bench passes unchanged on it (Clock gating of the wide
-banks).
+banks). Commit c67c4d0 declares the gated queues and buffers as packed
+arrays, because sign-off's register comparison could not read the unpacked
+arrays that several gated clocks write. Function, registers and cell count
+are unchanged.
 
 Outline at freeze
 -----------------
 
 The core is sized from the synthesized netlist at 46% starting utilization,
 cells and macros over the core, with the 2:1 aspect of Onager-DTE
-architecture, Floorplan. Figures are from ``make check-floorplan`` on run 15
-of the layout runs, built from commit 5ab9fba, with those of the first freeze
+architecture, Floorplan. Figures are from ``make check-floorplan`` on run 17
+of the layout runs, built from commit c67c4d0, with those of the first freeze
 beside them.
 
 ========================================  ==================  ==================
-Item                                      Freeze at 5ab9fba   Freeze at 3e26e83
+Item                                      Freeze at c67c4d0   Freeze at 3e26e83
 ========================================  ==================  ==================
 WINDOW_BYTES                              48                  48
 Synthesized cells (registers)             44,381 (8,037)      47,827 (8,037)
@@ -45,5 +48,5 @@ Die area                                  45,638 um2          46,384 um2
 ========================================  ==================  ==================
 
 The die adds the 2.16 um core margin on each side. The locked limits do not
-hold the outline yet, and the figures of the freeze at 5ab9fba are the ones
+hold the outline yet, and the figures of the freeze at c67c4d0 are the ones
 to add to them.

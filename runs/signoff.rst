@@ -7,8 +7,10 @@ da45ac2; make rebuilt it at commit c3aabd4 into the same DEF, byte for byte,
 and run 2 judged that rebuild with the configuration of commit c3aabd4.
 Runs 3 and 4 judged the same DEF, rebuilt at commits 28c5060 and 1d4757f
 through the ECO stage, with longer benches, and run 5 the same DEF again,
-rebuilt at commit 4e4f061 in a clean clone. ``runs/signoff.csv`` holds the figures that the last
-run recorded.
+rebuilt at commit 4e4f061 in a clean clone. Runs 6 and 7 judged the layouts of the
+clock-gated RTL (Clock gating of the wide banks), built at commits 07984af
+and b750c54. ``runs/signoff.csv`` holds the figures that the last run
+recorded.
 
 Run 1: first full pass
 ----------------------
@@ -132,44 +134,100 @@ locked files, so lock was not applicable there. ``signoff lock`` in the
 project's checkout at the same commit passed. The shift IR run (27.4 mW), the
 project's own checks and the hand-off views of the same target passed.
 
+Run 6: the clock-gated layout
+-----------------------------
+
+The whole main configuration on run 17 of the layout runs, built from the
+packed-array RTL of commit c67c4d0 at commit 07984af, eight jobs, 38 minutes.
+Two earlier runs on layouts of the gated RTL are not counted as sign-off
+runs. The slack check alone, on run 15, found 19 clock gate enables short of
+hold in shift, which the shift constraints now exempt. A whole run at commit
+1659903 found three chain heads short of hold in shift and could not read the
+gated arrays in its rtl check, which the flow and the RTL then mended (Scan
+link hold in shift, Clock gating of the wide banks). Run 6 passed every check
+but one::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst hold42201/Y 0.3672 ns (at most 0.32), hold42215/Y 0.3201 ns (at most 0.32)
+    PASS  slack        54 of 54 items passed
+    SIGNOFF FAIL onager_dte (not signed off): 27 passed; failed: electrical
+
+The two pins are hold buffers on the source staging write data, and the ECO
+stage now repairs slew and capacitance on the extracted routes (ECO on the
+routed layout).
+
+Run 7: sign-off of the clock-gated layout
+-----------------------------------------
+
+The whole main configuration on run 18 of the layout runs, built at commit
+b750c54, which is the layout of run 6 after the ECO stage's slew repair,
+eight jobs, 41 minutes::
+
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.75%)
+    PASS  rtl          6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed      (VDD 1.584%, VSS 1.641%)
+    PASS  drc          3 of 3 items passed      (0 violations; 67,289 markers of stock rules)
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run read the layout folder of the ECO trial (``-D layout=build/pnr7``).
+``make finish`` then rebuilt the same DEF, byte for byte, in the project's
+layout folder, and the project's own checks and the hand-off views passed on
+it. Of the mutants, one was proved equivalent and two (the packer's fill test
+and output staging's chip enable in shift) were set aside by rule and
+redrawn. The worst func setup path at SS runs from ``scan_in[2]`` to a padded
+chain head, and the worst hold in shift at FF is a scan link between the two
+window registers.
+
 Shift IR workload
 -----------------
 
 The second configuration, with the power and IR checks only, since it
-differs from the main one in its power table alone. Both passed: 27.4 mW
-with the macros idle, and a worst drop of 0.633% on VDD and 0.689% on VSS.
+differs from the main one in its power table alone. On the layout of runs 1
+to 5 both passed with 27.4 mW, the macros idle, and a worst drop of 0.633% on
+VDD and 0.689% on VSS. On the layout of run 7 both passed with 26.5 mW
+and a worst drop of 0.658% on VDD and 0.516% on VSS.
 
-Figures of runs 1 to 5
-----------------------
+Figures
+-------
 
-=====================================  ====================  ========
-Figure                                 Value                 Limit
-=====================================  ====================  ========
-Setup slack, func at SS                +29.1 ps              0
-Setup slack, func at TT / FF           +155.1 / +213.9
-Hold slack, func and capture at FF     +11.5 ps              0
-Hold slack, shift at FF                +5.7 ps               0
-Core clock insertion at SS (mean)      285.3 ps
-Clock skew                             36.9 ps
-Port register skew                     16.0 ps
-Clock slew at TT                       27.1 ps               60 ps
-Power, func workload                   96.3 mW
-  of which macros                      63.9 mW
-Power, shift workload                  27.4 mW
-IR drop, func (VDD / VSS)              1.711% / 1.736%       2.4%
-IR drop, shift (VDD / VSS)             0.633% / 0.689%       2.4%
-Wire length                            626,173 um
-Placed cells                           87,119
-Synthesized cells                      47,817
-Die                                    302.45 x 153.36 um
-=====================================  ====================  ========
+=====================================  ====================  ====================  ========
+Figure                                 Runs 1 to 5           Run 7                 Limit
+=====================================  ====================  ====================  ========
+Setup slack, func at SS                +29.1 ps              +12.9 ps              0
+Setup slack, func at TT / FF           +155.1 / +213.9       +150.8 / +214.9
+Hold slack, func and capture at FF     +11.5 ps              +14.5 ps              0
+Hold slack, shift at FF                +5.7 ps               +7.2 ps               0
+Core clock insertion at SS (mean)      285.3 ps              281.6 ps
+Clock skew                             36.9 ps               28.2 ps
+Port register skew                     16.0 ps               13.0 ps
+Clock slew at TT                       27.1 ps               32.6 ps              60 ps
+Power, func workload                   96.3 mW               91.6 mW
+  of which macros                      63.9 mW               63.8 mW
+  of which clock network               5.5 mW                4.2 mW
+  of which registers                   12.9 mW               10.5 mW
+  of which other logic                 14.1 mW               13.1 mW
+Power, shift workload                  27.4 mW               26.5 mW
+IR drop, func (VDD / VSS)              1.711% / 1.736%       1.584% / 1.641%       2.4%
+IR drop, shift (VDD / VSS)             0.633% / 0.689%       0.658% / 0.516%       2.4%
+Wire length                            626,173 um            613,960 um
+Placed cells                           87,119                85,092
+Synthesized cells                      47,817                44,371
+Die                                    302.45 x 153.36 um    299.70 x 152.28 um
+=====================================  ====================  ====================  ========
 
-The drop maps are ``ir_func_VDD.png``, ``ir_func_VSS.png``,
-``ir_shift_VDD.png`` and ``ir_shift_VSS.png``, drawn by
-``scripts/drop_map.py`` from the pin voltages of these runs, on a scale from
-0 to 2.4%. The worst drop lies at a macro clock buffer in the table column
-(VDD) and at a group 0 clock buffer by the west edge (VSS).
+Runs 1 to 5 judged the layout of the RTL frozen at 3e26e83, without clock
+gates, and run 7 that of the gated RTL of commit c67c4d0. Power is at TT on
+the bench's full-rate workload run, and no partly idle stream was measured.
+The drop
+maps are ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_VDD.png`` and
+``ir_shift_VSS.png``, drawn by ``scripts/drop_map.py`` from the pin voltages
+of run 7 and its shift IR run, on a scale from 0 to 2.4%. The worst func drop
+lies at the table macro ``u_datatype_table.u_high_bank`` (VDD) and at a
+buffer by the east output staging column (VSS).
 
 Not judged here: the macros have typical Liberty only, so their paths are
 estimates, and their power is the configured 3.5 and 1.5 mW each. Glitch
-power is left out. The deck ran on 100 of the die's 496 windows.
+power is left out. The deck ran on 96 of the die's 480 windows in run 7.
