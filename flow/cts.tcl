@@ -14,7 +14,7 @@ set_layer_parasitics
 read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
 
 # The leaves run on M5, whose resistance is a third of the platform's clock
 # estimate.

@@ -16,7 +16,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
 set_wire_rc -clock -layer M5
 
 # func at SS and FF

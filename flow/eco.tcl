@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 # The repair may swap to SLVT, which the earlier stages keep for the chain
 # heads, since the layout uses well under 1% of the 32% it may have.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SRAM}
 
 # extracted wires, read for each corner
 proc extract_routes {name} {

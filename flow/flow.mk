@@ -17,9 +17,9 @@ FINISH_SCRIPTS := $(addprefix flow/,finish.tcl shift_timing.tcl stream_gds.py se
 
 # layouts of the cells, merged into the GDS; the fake SRAMs have none
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_GDS := $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 export PNR_DIR NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR
 

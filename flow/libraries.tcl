@@ -5,7 +5,7 @@ set process_of_corner {slow SS typical TT fast FF}
 proc read_physical_views {} {
   global platform_dir macro_masters
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavor {R L SL} {
+  foreach flavor {R L SL SRAM} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
   foreach master $macro_masters {
@@ -24,6 +24,9 @@ proc corner_liberty {process} {
       lappend files $nldm/asap7sc7p5t_${part}_${flavor}_${process}_nldm_$release
     }
   }
+  # of the high-Vt flavour only the delay cells that pad the scan links
+  lappend files $nldm/asap7sc7p5t_INVBUF_SRAM_${process}_nldm_220122.lib.gz
+
   # the fake SRAMs have one typical view, used at every corner
   foreach master $macro_masters {
     lappend files $nldm/$master.lib

@@ -16,7 +16,7 @@ read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 # SLVT stays barred, as in synthesis, because its share of the cells is capped.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
 
 # first placement, for the scan order
 global_placement -density $place_density

@@ -55,8 +55,8 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_port_buffer_cell BUFx8_ASAP7_75t_L
 set setup_margin 10.0
 set hold_margin 15.0
-set scan_hold_cell HB4xp67_ASAP7_75t_R
-set scan_hold_delay 40.0
+set scan_hold_cell HB4xp67_ASAP7_75t_SRAM
+set scan_hold_delay 47.0
 set scan_head_cell BUFx2_ASAP7_75t_SL
 set scan_head_delay 10.0
 set scan_head_margin 15.0

@@ -16,17 +16,17 @@ check_netlist = @test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; e
 
 .PHONY: shift-sim shift-sim-case reset-x-check reset-x-check-case reset-x-short-power-up
 
-# The kit has behavioural models for its RVT cells only. The LVT and SLVT
-# cells have the same functions, so renamed copies stand in for them. The
-# copies leave out the primitives, which the RVT files already define.
+# The kit has behavioural models for its RVT cells only. The LVT, SLVT and
+# high-Vt (SRAM) cells have the same functions, so renamed copies stand in
+# for them. The copies leave out the primitives, which the RVT files define.
 $(CELL_MODEL_LIST): $(KIT_MODELS)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for flavour in L SL; do for model in $(KIT_MODELS); do \
+	for flavour in L SL SRAM; do for model in $(KIT_MODELS); do \
 	  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
 	    > $(@D)/$$(basename $$model .v)_$$flavour.v || exit 1; done; done
-	ls $(KIT_MODELS) $(@D)/*_L.v $(@D)/*_SL.v > $@
+	ls $(KIT_MODELS) $(@D)/*_L.v $(@D)/*_SL.v $(@D)/*_SRAM.v > $@
 
 # chain trace: $(call trace_chains,FOLDER,NETLIST)
 trace_chains = mkdir -p $(1) && rm -f $(1)/chains.json $(1)/shift_chain_map.sv \

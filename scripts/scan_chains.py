@@ -328,7 +328,7 @@ def reference(name):
 
 # design graph
 
-FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|SRAM|R)$")
 
 
 class Design:

@@ -8,8 +8,8 @@ import re
 import sys
 from collections import Counter, deque
 
-FLAVOURS = ("R", "L", "SL")
-CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+FLAVOURS = ("R", "L", "SL", "SRAM")
+CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 # physical-only classes of the kit's LEF; the decap cells are spacers there
 PHYSICAL_CLASSES = ("SPACER", "WELLTAP", "ANTENNACELL")
 REGISTER = re.compile(r"^(S?DFF|SDF|ASYNC_DFF|DHL|DLL)")
@@ -226,13 +226,13 @@ def main():
         ("other logic cells", set(logic) - scan_hold - clocks),
     ]
     say(f"{args.netlist}: {len(instances)} instances, {physical} physical cells and {macro_count} macros left out")
-    say(f"{'group':22} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7} {'of all SLVT %':>13}")
+    say(f"{'group':22} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SRAM':>7} {'SLVT %':>7} {'of all SLVT %':>13}")
     total_slvt = sum(1 for flavour in logic.values() if flavour == "SL")
     for label, names in groups:
         count = Counter(logic[name] for name in names)
         share = 100.0 * count["SL"] / len(names) if names else 0.0
         portion = 100.0 * count["SL"] / total_slvt if total_slvt else 0.0
-        say(f"{label:22} {len(names):7d} {count['R']:7d} {count['L']:7d} {count['SL']:7d} {share:7.2f} {portion:13.1f}")
+        say(f"{label:22} {len(names):7d} {count['R']:7d} {count['L']:7d} {count['SL']:7d} {count['SRAM']:7d} {share:7.2f} {portion:13.1f}")
 
     share = 100.0 * total_slvt / len(logic)
     passed = share <= args.limit
