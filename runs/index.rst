@@ -39,11 +39,13 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
               on extracted wires
 17   F        gated arrays declared packed            GDS          9.7       0.0       12.5     0         0    84,998  24,295
 18   F        ECO repairs slew and capacitance        GDS          9.7       0.0       13.6 e   0         0    85,092  24,302
+19   F        scan links padded with high-Vt delay    GDS          5.0 e     0.0       13.0 e   0         0    78,910  23,659
+              cells
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
 (setup -17.8 ps before it in run 14, hold 0.3 ps in run 16, two slew misses in
-run 18). d: with the platform's 25% capacity
+run 18, setup -16.1 ps in run 19). d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
 Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
@@ -77,6 +79,8 @@ Run  Scan links in shift at FF
      picked on the extracted wires
 17   every link meets hold (worst 7.0 ps), and every scan output (worst
      5.7 ps)
+19   every link meets hold (worst 5.6 ps), and every scan output (worst
+     8.5 ps), with 24,149 delay cells instead of 31,157
 ===  ===================================================================
 
 Netlist E is the RTL of commit 5ab9fba, whose wide load-enable banks are

@@ -89,3 +89,42 @@ reports now read the constraints after the parasitics. On run 16 the last
 top-ups added 17 cells to the heads and the links, the ECO stage repaired
 func hold at FF from 0.3 ps to 4.9 ps with 175 cells, its shift pass added 3
 SLVT buffers, and the finished layout keeps 5.8 ps on the links.
+
+High-Vt delay cells
+-------------------
+
+The padding was first built from RVT HB4xp67, about 37 ps at FF and its own
+load, and took 31,157 cells on the layout of run 18: four cells on 6,915
+links and three on 1,030. The kit's high-Vt flavour (the ``_SRAM`` cells,
+with the same footprint and pins) gives HB4xp67 about 46 ps there. Swapped in place on the
+routed layout of run 18, those cells raised the median link's hold slack in
+shift at FF from 40.2 to 75.2 ps, 8.8 ps a cell, and the links' slack then
+called for about 23,500 cells. On that swapped copy sign-off's placement,
+structure, equiv, lvs, corners and gatesim checks passed, so the command
+reads the flavour.
+
+The flow now loads the flavour's physical views and its INVBUF Liberty, and
+keeps ``*_ASAP7_75t_SRAM`` on every repair's don't-use list, so that only the
+padding step places it, at 47 ps a cell. Run 19 padded the 8,037 links with
+23,876 high-Vt cells and 273 SLVT chain-head buffers:
+
+=========================  ===========  ===========
+Layout                     Run 18       Run 19
+=========================  ===========  ===========
+HB4xp67 cells              30,898 R     23,876 SRAM
+SLVT chain-head buffers    259          273
+Placed cells               85,092       78,910
+Cell area (um2)            10,975       10,332
+Routed utilization         55.6%        54.1%
+Hold in shift, FF          +7.2 ps      +5.5 ps
+Setup in func, SS          +12.9 ps     +2.5 ps
+Shift workload power       26.5 mW      26.1 mW
+=========================  ===========  ===========
+
+Slack and power are sign-off's (runs 7 and 8). The ECO stage found func
+setup at -16.1 ps on the extracted routes, against +9.7 ps in run 18, from
+the gather queue's count to the source staging macros and on a chain head,
+and repaired it to +5.0 ps with 333 cells. Sign-off read +2.5 ps on the same
+chain head. The count is still above the 20,000 planned, because the design
+has 8,037 registers, not the 5,400 to 6,200 estimated.
+

@@ -9,7 +9,8 @@ Runs 3 and 4 judged the same DEF, rebuilt at commits 28c5060 and 1d4757f
 through the ECO stage, with longer benches, and run 5 the same DEF again,
 rebuilt at commit 4e4f061 in a clean clone. Runs 6 and 7 judged the layouts of the
 clock-gated RTL (Clock gating of the wide banks), built at commits 07984af
-and b750c54. ``runs/signoff.csv`` holds the figures that the last run
+and b750c54, and run 8 the layout with high-Vt scan padding, built at commit
+e44258d. ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
 Run 1: first full pass
@@ -181,6 +182,38 @@ redrawn. The worst func setup path at SS runs from ``scan_in[2]`` to a padded
 chain head, and the worst hold in shift at FF is a scan link between the two
 window registers.
 
+Run 8: high-Vt scan padding
+---------------------------
+
+``make signoff`` at commit e44258d in its own worktree, on run 19 of the
+layout runs, eight jobs. The main configuration took about 40 minutes, and
+the whole target, with the shift IR run, the project's checks and the
+hand-off views, 60::
+
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.75%)
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed      (VDD 1.853%, VSS 1.605%)
+    PASS  drc          3 of 3 items passed      (0 violations; 67,676 markers of stock rules)
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote ``runs/signoff.csv`` (``--record``). The gate-level bench, the
+equivalence proofs and lvs read the high-Vt cells like the others. The worst
+func setup path at SS is again a chain head, now from ``scan_in[1]``, through
+20 SLVT buffers::
+
+    setup/func/SS: 0.002514 ns (at least 0), scan_in[1] to u_descriptor_queue.input_descriptor[46]$_DFF_P_/SI
+    hold/shift/FF: 0.005471 ns (at least 0), scan_in[13] to u_descriptor_sequencer.lane_source_code[29][0]$_DFF_P_/SI
+
+The worst func drop moved from the table macro to the channel between the
+west source staging columns, at (67.7, 132.6) um. About 900 func hold
+buffers, which delay the write data for the macros' hold requirement, lie
+within 6 um of that point. It is 1.85%
+against 2.4%, and the same spot is the worst in the shift run (1.12%).
+
 Shift IR workload
 -----------------
 
@@ -188,46 +221,48 @@ The second configuration, with the power and IR checks only, since it
 differs from the main one in its power table alone. On the layout of runs 1
 to 5 both passed with 27.4 mW, the macros idle, and a worst drop of 0.633% on
 VDD and 0.689% on VSS. On the layout of run 7 both passed with 26.5 mW
-and a worst drop of 0.658% on VDD and 0.516% on VSS.
+and a worst drop of 0.658% on VDD and 0.516% on VSS, and on that of run 8
+with 26.1 mW and 1.124% on VDD and 0.638% on VSS.
 
 Figures
 -------
 
-=====================================  ====================  ====================  ========
-Figure                                 Runs 1 to 5           Run 7                 Limit
-=====================================  ====================  ====================  ========
-Setup slack, func at SS                +29.1 ps              +12.9 ps              0
-Setup slack, func at TT / FF           +155.1 / +213.9       +150.8 / +214.9
-Hold slack, func and capture at FF     +11.5 ps              +14.5 ps              0
-Hold slack, shift at FF                +5.7 ps               +7.2 ps               0
-Core clock insertion at SS (mean)      285.3 ps              281.6 ps
-Clock skew                             36.9 ps               28.2 ps
-Port register skew                     16.0 ps               13.0 ps
-Clock slew at TT                       27.1 ps               32.6 ps              60 ps
-Power, func workload                   96.3 mW               91.6 mW
-  of which macros                      63.9 mW               63.8 mW
-  of which clock network               5.5 mW                4.2 mW
-  of which registers                   12.9 mW               10.5 mW
-  of which other logic                 14.1 mW               13.1 mW
-Power, shift workload                  27.4 mW               26.5 mW
-IR drop, func (VDD / VSS)              1.711% / 1.736%       1.584% / 1.641%       2.4%
-IR drop, shift (VDD / VSS)             0.633% / 0.689%       0.658% / 0.516%       2.4%
-Wire length                            626,173 um            613,960 um
-Placed cells                           87,119                85,092
-Synthesized cells                      47,817                44,371
-Die                                    302.45 x 153.36 um    299.70 x 152.28 um
-=====================================  ====================  ====================  ========
+=====================================  ====================  ====================  ====================  ========
+Figure                                 Runs 1 to 5           Run 7                 Run 8                 Limit
+=====================================  ====================  ====================  ====================  ========
+Setup slack, func at SS                +29.1 ps              +12.9 ps              +2.5 ps               0
+Setup slack, func at TT / FF           +155.1 / +213.9       +150.8 / +214.9       +146.2 / +210.3
+Hold slack, func and capture at FF     +11.5 ps              +14.5 ps              +13.7 ps              0
+Hold slack, shift at FF                +5.7 ps               +7.2 ps               +5.5 ps               0
+Core clock insertion at SS (mean)      285.3 ps              281.6 ps              286.5 ps
+Clock skew                             36.9 ps               28.2 ps               26.0 ps
+Port register skew                     16.0 ps               13.0 ps               13.9 ps
+Clock slew at TT                       27.1 ps               32.6 ps               32.6 ps               60 ps
+Power, func workload                   96.3 mW               91.6 mW               91.5 mW
+  of which macros                      63.9 mW               63.8 mW               63.8 mW
+  of which clock network               5.5 mW                4.2 mW                4.3 mW
+  of which registers                   12.9 mW               10.5 mW               10.4 mW
+  of which other logic                 14.1 mW               13.1 mW               12.9 mW
+Power, shift workload                  27.4 mW               26.5 mW               26.1 mW
+IR drop, func (VDD / VSS)              1.711% / 1.736%       1.584% / 1.641%       1.853% / 1.605%       2.4%
+IR drop, shift (VDD / VSS)             0.633% / 0.689%       0.658% / 0.516%       1.124% / 0.638%       2.4%
+Wire length                            626,173 um            613,960 um            606,613 um
+Placed cells                           87,119                85,092                78,910
+Synthesized cells                      47,817                44,371                44,371
+Die                                    302.45 x 153.36 um    299.70 x 152.28 um    299.70 x 152.28 um
+=====================================  ====================  ====================  ====================  ========
 
 Runs 1 to 5 judged the layout of the RTL frozen at 3e26e83, without clock
-gates, and run 7 that of the gated RTL of commit c67c4d0. Power is at TT on
-the bench's full-rate workload run, and no partly idle stream was measured.
-The drop
-maps are ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_VDD.png`` and
+gates, and runs 7 and 8 that of the gated RTL of commit c67c4d0, with the
+scan links padded in RVT and in high-Vt cells. Power is at TT on the bench's
+full-rate workload run, and no partly idle stream was measured. The drop maps
+are ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_VDD.png`` and
 ``ir_shift_VSS.png``, drawn by ``scripts/drop_map.py`` from the pin voltages
-of run 7 and its shift IR run, on a scale from 0 to 2.4%. The worst func drop
-lies at the table macro ``u_datatype_table.u_high_bank`` (VDD) and at a
-buffer by the east output staging column (VSS).
+of run 8 and its shift IR run, on a scale from 0 to 2.4%. The worst func drop
+lies in the channel of the west source staging columns (VDD) and at a clock
+buffer in the channel of the east output staging columns (VSS). In run 7 it lay at the table macro
+``u_datatype_table.u_high_bank``.
 
 Not judged here: the macros have typical Liberty only, so their paths are
 estimates, and their power is the configured 3.5 and 1.5 mW each. Glitch
-power is left out. The deck ran on 96 of the die's 480 windows in run 7.
+power is left out. The deck ran on 96 of the die's 480 windows in runs 7 and 8.
