@@ -427,7 +427,7 @@ The core is a 2:1 rectangle, long side east-west, sized so that the synthesized 
    * - Core at 46% (19,150 / 0.46)
      - about 41,600, or 290 x 145 um
 
-The shift hold padding adds about 2,000 um2 after scan insertion, which raises the utilization to about 51%.
+The shift hold padding adds about 1,600 to 1,900 um2 after scan insertion, which raises the utilization to about 50%.
 
 .. list-table::
    :header-rows: 1
