@@ -128,3 +128,10 @@ and repaired it to +5.0 ps with 333 cells. Sign-off read +2.5 ps on the same
 chain head. The count is still above the 20,000 planned, because the design
 has 8,037 registers, not the 5,400 to 6,200 estimated.
 
+
+The functional hold repair still uses RVT and LVT buffers, 5,095 of them on
+the layout of run 19, about 900 of which delay the source staging write data
+in the west channel. A trial that freed the high-Vt delay cells for the
+tree stage's hold repair as well inserted 2,312 hold buffers there instead of
+2,910, and the finish stage then found 284 ports without a buffer of their
+own, so it was not kept.
