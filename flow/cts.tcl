@@ -97,6 +97,36 @@ proc clock_tree_below {root} {
   return [list $trunks $sinks]
 }
 
+# arrival of the rising clock edge at one pin, midway between early and late
+proc pin_insertion {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the input pins on the first net below a clock mux and its delay stages
+proc root_sink_pins {net} {
+  while {1} {
+    set pins {}
+    set stage "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[string match clock_delay_buffer* [$inst getName]]} {
+          set stage $inst
+        }
+      }
+    }
+    if {$stage eq "NULL"} {
+      return $pins
+    }
+    set net [output_net $stage]
+  }
+}
+
 # mean arrival of the rising clock edge, midway between early and late
 proc mean_insertion {pins scene} {
   set sum 0.0
@@ -116,9 +146,10 @@ proc mean_insertion {pins scene} {
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. Behind a buffer of its own each clock pin is an
-# ordinary sink of its group tree, balanced with the registers. The buffer
-# stands just off the pin edge, inside the pin keep-out.
+# ahead of the registers. Behind a buffer of its own each clock pin joins
+# its group tree, and once the tree stands the buffer is hooked where the pin
+# is clocked a little ahead of the group (below). The buffer stands just off
+# the pin edge, inside the pin keep-out.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -216,12 +247,175 @@ foreach prefix $prefixes {
     dict set insertion $prefix $after
     incr stages
   }
-  puts [format "%s: %d delay stages, mean insertion %.1f ps at SS against %.1f ps" \
-    $prefix $stages [dict get $insertion $prefix] $target]
+  # The stages come in steps of about 20 ps at SS. The last step is then
+  # chosen finer: the last stage takes one of the delay cells, and one more
+  # stage of any of them may follow. Each choice is judged by the shift that
+  # it gives at the root of the group tree, which every sink of the group
+  # follows.
+  set root_pin [lindex [root_sink_pins [clock_mux_output $prefix]] 0]
+  set root_before [pin_insertion $root_pin slow]
+  set mean_before [dict get $insertion $prefix]
+  set last_stage "NULL"
+  foreach iterm [[clock_mux_output $prefix] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_delay_buffer* [[$iterm getInst] getName]]} {
+      set last_stage [$iterm getInst]
+    }
+  }
+  set last_masters [expr {$last_stage eq "NULL" ? {{}} : $clock_delay_cells}]
+  set last_master [expr {$last_stage eq "NULL" ? {} : [[$last_stage getMaster] getName]}]
+  set best_error [expr {abs($mean_before - $target)}]
+  set best_choice [list $last_master {}]
+  foreach master $last_masters {
+    if {$master ne ""} {
+      replace_cell [$last_stage getName] $master
+    }
+    foreach extra [linsert $clock_delay_cells 0 {}] {
+      set stage ""
+      if {$extra ne ""} {
+        set stage [insert_buffer -net [[clock_mux_output $prefix] getName] -buffer_cell $extra \
+          -buffer_name clock_delay_buffer -net_name clock_delay_net -location [list [microns $x] [microns [expr {$y + 4 * $dbu}]]]]
+      }
+      estimate_parasitics -placement
+      set predicted [expr {$mean_before + [pin_insertion $root_pin slow] - $root_before}]
+      if {$stage ne ""} {
+        remove_buffers [list $stage]
+      }
+      if {abs($predicted - $target) < $best_error - 0.05} {
+        set best_error [expr {abs($predicted - $target)}]
+        set best_choice [list $master $extra]
+      }
+    }
+  }
+  lassign $best_choice master extra
+  if {$master ne ""} {
+    replace_cell [$last_stage getName] $master
+  }
+  if {$extra ne ""} {
+    insert_buffer -net [[clock_mux_output $prefix] getName] -buffer_cell $extra \
+      -buffer_name clock_delay_buffer -net_name clock_delay_net -location [list [microns $x] [microns [expr {$y + 4 * $dbu}]]]
+    incr stages
+  }
+  estimate_parasitics -placement
+  dict set insertion $prefix [mean_insertion [dict get $sinks_of $prefix] slow]
+  puts [format "%s: %d delay stages (the last before this step %s, then %s), mean insertion %.1f ps at SS against %.1f ps" \
+    $prefix $stages [expr {$master eq "" ? "none" : $master}] [expr {$extra eq "" ? "none" : $extra}] \
+    [dict get $insertion $prefix] $target]
   if {abs([dict get $insertion $prefix] - $target) > $clock_balance_tolerance} {
     error "$prefix tree stays [format %.1f [expr {[dict get $insertion $prefix] - $target}]] ps off the latest group"
   }
 }
+# SRAM clock pins, ahead of their group
+# The tree builder gave each macro buffer a tree of its own, one more buffer
+# that only adds delay, and it balanced the macro buffer's input, not the
+# pin, so the macros were clocked after their registers. The macros need
+# 50 ps of hold at every corner on inputs that come straight from registers,
+# and their read data has some 300 ps to spare. Each macro buffer is
+# therefore hooked to the tree level, and given the drive, whose arrival at
+# the pin comes nearest the mean of its group's registers less the lead.
+set extra {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set driver [driver_of [[$inst findITerm $macro_clock_pin] getNet]]
+    while {$driver ne "NULL" && ![string match macro_clock_buffer* [$driver getName]]} {
+      lappend extra [$driver getName]
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+  }
+}
+if {[llength $extra] > 0} {
+  remove_buffers [get_cells $extra]
+}
+puts "[llength $extra] tree buffers between the macro buffers and the macros removed"
+estimate_parasitics -placement
+set group_register_mean {}
+foreach prefix $prefixes {
+  set registers {}
+  foreach sink [dict get $sinks_of $prefix] {
+    set inst [$block findInst [file dirname $sink]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend registers $sink
+    }
+  }
+  dict set group_register_mean $prefix [mean_insertion $registers slow]
+}
+foreach prefix $prefixes {
+  foreach sink [dict get $sinks_of $prefix] {
+    set inst [$block findInst [file dirname $sink]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set target [expr {[dict get $group_register_mean $prefix] - $macro_clock_lead}]
+    set buffer [driver_of [[$inst findITerm $macro_clock_pin] getNet]]
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set levels {}
+    set net [$input getNet]
+    while {[llength $levels] < 4} {
+      lappend levels $net
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      set up [driver_of $net]
+      if {$up eq "NULL"} {
+        break
+      }
+      lassign [$up getLocation] up_x up_y
+      if {abs($up_x - $buffer_x) + abs($up_y - $buffer_y) > $macro_clock_reach * $dbu} {
+        break
+      }
+    }
+    set before [pin_insertion $sink slow]
+    set best [list [lindex $levels 0] [[$buffer getMaster] getName] $before]
+    foreach net $levels {
+      $input disconnect
+      $input connect $net
+      foreach master $clock_buffers {
+        replace_cell [$buffer getName] $master
+        estimate_parasitics -placement
+        set arrival [pin_insertion $sink slow]
+        if {abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+          set best [list $net $master $arrival]
+        }
+      }
+    }
+    lassign $best net master arrival
+    $input disconnect
+    $input connect $net
+    replace_cell [$buffer getName] $master
+    estimate_parasitics -placement
+    puts [format "%s: clock %.1f ps at SS, %s on %s, against %.1f ps (group registers %.1f)" [$inst getName] \
+      [pin_insertion $sink slow] $master [$net getName] $target [dict get $group_register_mean $prefix]]
+    if {abs([pin_insertion $sink slow] - $target) > $clock_balance_tolerance} {
+      error "[$inst getName] is clocked [format %.1f [expr {[pin_insertion $sink slow] - $target}]] ps off its aim"
+    }
+  }
+}
+
+# tree buffers that drove only macro buffers
+set idle 1
+set idle_count 0
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set idle 1
+      incr idle_count
+    }
+  }
+}
+puts "$idle_count idle tree buffers removed"
+estimate_parasitics -placement
+
 global_connect
 
 # trunks

@@ -6,7 +6,7 @@ set_thread_count 8
 
 read_physical_views
 read_corners {slow fast}
-read_db $result_dir/cts_tree.odb
+read_db $result_dir/cts_padded.odb
 set_layer_parasitics
 
 # Port budgets count from the mean clock arrival, so the constraints are read
@@ -43,4 +43,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 
-write_db $result_dir/cts_repair.odb
+write_db $result_dir/cts.odb
+write_def $result_dir/cts.def

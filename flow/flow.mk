@@ -56,16 +56,16 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs
 
 $(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb ;
 
-# Func timing is repaired at SS and FF, and the scan links are padded for
-# hold in shift at FF, each mode in a session of its own.
+# The scan links are padded for hold in shift at FF, and func timing is then
+# repaired at SS and FF, each mode in a session of its own.
 $(PNR_DIR)/cts.inputs: $(PNR_DIR)/place.odb FORCE
 	@$(STAMP) $@ $(PNR_DIR)/place.odb $(SDC_FILES) $(CTS_SCRIPTS)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(PNR) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || (tail -30 $(PNR_DIR)/cts.log; exit 1)
-	$(PNR) flow/cts_repair.tcl > $(PNR_DIR)/cts_repair.log 2>&1 || (tail -30 $(PNR_DIR)/cts_repair.log; exit 1)
 	SCAN_HOLD_STAGE=cts $(PNR) flow/scan_hold.tcl > $(PNR_DIR)/cts_scan_hold.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/cts_scan_hold.log; exit 1)
+	$(PNR) flow/cts_repair.tcl > $(PNR_DIR)/cts_repair.log 2>&1 || (tail -30 $(PNR_DIR)/cts_repair.log; exit 1)
 
 $(PNR_DIR)/route.inputs: $(PNR_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $(PNR_DIR)/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)

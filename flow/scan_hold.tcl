@@ -4,14 +4,17 @@ source [file dirname [info script]]/keepouts.tcl
 set result_dir $::env(PNR_DIR)
 set_thread_count 8
 
-# The links are padded once the tree is built and func timing repaired. A
-# func repair can speed a link up again (the chain heads are timed from
-# scan_in in func), and estimated wires differ from the routed ones by up to
-# 25 ps on the long chain-head nets, so the padding is topped up after the
-# repair on global routes and once more on the extracted detailed routes. The
-# ECO stage tops it up again after its own func repair.
+# The links are padded once the tree is built, before the first func repair.
+# Padded after it, the links had first taken some 1,600 func hold buffers,
+# since an SI pin is timed in func as well, and every one of those links then
+# took its full padding for shift on top. A func repair can speed a link up
+# again (the chain heads are timed from scan_in in func), and estimated wires
+# differ from the routed ones by up to 25 ps on the long chain-head nets, so
+# the padding is topped up after the repair on global routes and once more on
+# the extracted detailed routes. The ECO stage tops it up again after its own
+# func repair.
 set stage $::env(SCAN_HOLD_STAGE)
-set input [dict get {cts cts_repair.odb route route_global.odb final route_detail.odb eco eco_func.odb} $stage]
+set input [dict get {cts cts_tree.odb route route_global.odb final route_detail.odb eco eco_func.odb} $stage]
 set routed [expr {$stage in {final eco}}]
 set work_dir [expr {$stage eq "eco" ? $::env(ECO_DIR) : $result_dir}]
 
@@ -202,8 +205,7 @@ if {$still_short > 0} {
 }
 
 if {$stage eq "cts"} {
-  write_db $result_dir/cts.odb
-  write_def $result_dir/cts.def
+  write_db $result_dir/cts_padded.odb
 } else {
   write_db $work_dir/[dict get {route route_hold.odb final route_eco.odb eco eco_shift.odb} $stage]
 }

@@ -48,6 +48,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set macro_clock_lead 25.0
+set macro_clock_reach 60.0
 set clock_balance_tolerance 15.0
 
 # port buffers: data ports, and the two functional clock ports
