@@ -54,13 +54,13 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Capture runs at speed on the functional clocks. Links are padded on their scan-in branch only, with up to about 20,000 delay cells counted in the outline and in the shift power.
      - Sign-off slack (hold in shift and capture at FF). Sign-off ir on the padded netlist with ``+test=shift_power``. The flow's shift hold report, with ``scan_en`` held high and the gated registers timed through their clock gates.
-     - passes: hold in shift at FF +5.5 ps and in capture at FF +13.7 ps (sign-off run 8), with 24,149 delay cells (high-Vt HB4xp67 and SLVT chain heads), above the 20,000 planned
+     - passes: hold in shift at FF +6.5 ps and in capture at FF +15.7 ps (sign-off run 10), with 25,776 delay cells (high-Vt HB4xp67 and SLVT chain heads), above the 20,000 planned
    * - DR-8
      - Each staging block draws 14 mW in about 7,300 um2 (1.9 W/mm2) under about three bumps of each rail. With one feed point per bump the drop there is about 3.2% against 2.4%.
      - serious
      - Each bump is modelled as feed points on every M9 strap under a 16 um pad, and the M8 and M9 mesh is densest over the staging blocks.
      - Sign-off ir in the functional and the shift configuration, with the drop map kept in the run record.
-     - passes: worst drop 1.85% in the functional and 1.12% in the shift configuration (sign-off run 8 and its shift IR run), with the drop maps in the run record
+     - passes: worst drop 1.69% in the functional and 0.52% in the shift configuration (sign-off run 10 and its shift IR run), with the drop maps in the run record
    * - DR-9
      - Sign-off holds each port register within 44 ps of the mean clock arrival at every corner. The gather registers sit beside the clock root and the packet registers at the far end, so a spread that meets the 80 ps skew target fails the east column.
      - serious
@@ -72,19 +72,19 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Each staging block is a facing pair with a central channel, so no column uses more than about 35% of M6, and M6 carries no strap over the macros.
      - Floorplan check (macro orientation, keep-outs). M6 congestion over each macro in the first placement run record. Sign-off routing, with no overflow at detailed route.
-     - passes: no overflow, routing clean (sign-off run 8). The busiest column uses 24.3% of its M6 tracks, which is 34.7% of the tracks clear of straps
+     - passes: no overflow, routing clean (sign-off run 10). The busiest column uses 24.0% of its M6 tracks, which is 34.3% of the tracks clear of straps
    * - DR-11
      - The fabric-clock registers shift on ``scan_clk0`` through a tree of about 90 ps while the core group trees reach 350 ps, so the gap from group 3 to the next group 0 falls to 0.99 ns.
      - minor
      - The fabric-clock tree is built to the core trees' insertion, and its registers are counted in group 0's window.
      - Group edge spacing script at every corner.
-     - passes: worst gap 1,181.8 ps (SS, group 1 to 2), group 3 to 0 at least 1,198.7 ps (group edge script, layout of sign-off run 8)
+     - passes: worst gap 1,183.7 ps (SS, group 1 to 2), group 3 to 0 at least 1,207.7 ps (group edge script, layout of sign-off run 10)
    * - DR-12
      - Clock-to-output under late derate, setup, uncertainty and 5% derate on the unshared clock path leave about 700 ps of the 888 ps period, not the 780 ps first planned.
      - minor
      - The budget is stated as 700 ps. The crossbar's estimate of 550 ps keeps about 150 ps.
      - Placed timing of the trial netlist at SS. Sign-off slack.
-     - passes: func setup at SS +2.5 ps (sign-off run 8)
+     - passes: func setup at SS +14.7 ps (sign-off run 10)
    * - DR-13
      - With sequencer priority a train of short fields keeps ``hreadyout`` low without limit. With AHB priority each access costs a cycle of output.
      - minor

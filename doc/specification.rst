@@ -529,7 +529,7 @@ The core clock enters at the southwest corner, and the farthest sinks (output st
    * - Total
      - 350
 
-The group trunks run on M7 and M6 with a non-default rule of double width and spacing, buffered with LVT or SLVT clock buffers. The four group trees are balanced to each other after the tree is built. The fabric-clock tree is built to the same insertion as the core group trees, so that it stays inside group 0's shift window. The three port register columns are aimed at within 30 ps of the mean arrival (see Ports).
+The group trunks run on M7 and M6 with a non-default rule of double width and spacing, buffered with LVT or SLVT clock buffers. The four group trees are balanced to each other after the tree is built. The SRAM clock pins are aimed 25 ps at SS ahead of the mean of their group's registers: the macros need 50 ps of hold on inputs that registers drive through one multiplexer, and their read data has some 300 ps of setup to spare, so the lead replaces hold padding on the write data and stays inside the 80 ps of skew. The fabric-clock tree is built to the same insertion as the core group trees, so that it stays inside group 0's shift window. The three port register columns are aimed at within 30 ps of the mean arrival (see Ports).
 
 Timing budgets
 --------------

@@ -41,11 +41,14 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 18   F        ECO repairs slew and capacitance        GDS          9.7       0.0       13.6 e   0         0    85,092  24,302
 19   F        scan links padded with high-Vt delay    GDS          5.0 e     0.0       13.0 e   0         0    78,910  23,659
               cells
+20   F        macros clocked ahead of their group,    GDS          15.4      0.0       15.8 e   0         0    77,586  23,623
+              groups balanced finer, links padded
+              before the func repair
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
 (setup -17.8 ps before it in run 14, hold 0.3 ps in run 16, two slew misses in
-run 18, setup -16.1 ps in run 19). d: with the platform's 25% capacity
+run 18, setup -16.1 ps in run 19, hold 12.5 ps and two slew misses in run 20). d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
 Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
@@ -81,6 +84,9 @@ Run  Scan links in shift at FF
      5.7 ps)
 19   every link meets hold (worst 5.6 ps), and every scan output (worst
      8.5 ps), with 24,149 delay cells instead of 31,157
+20   every link meets hold (worst 6.7 ps), and every scan output (worst
+     8.5 ps), with 25,776 delay cells, which now include what the func
+     repair had put on the links before
 ===  ===================================================================
 
 Netlist E is the RTL of commit 5ab9fba, whose wide load-enable banks are
@@ -103,3 +109,9 @@ repairs func timing and then tops up the scan link padding for shift. On the
 layout of run 13 it found setup 17.8 ps and hold 13.5 ps, above its margins,
 and every scan link above its own, and changed nothing, so the flow still
 builds the DEF of run 13 (ECO on the routed layout).
+
+Run 20 changed the clock tree and the order of the scan padding only
+(Core and fabric clock trees, Scan link hold in shift): it went through the
+sign-off command's slack and electrical checks before it was committed, and
+then through the full sign-off run 10, with the same DEF rebuilt by
+``make signoff`` at commit e41536b.

@@ -18,11 +18,22 @@ Padded right after the tree, before the func repair, the links lost their
 margin again. The func setup repair at SS buffers the long scan_in nets and
 moves the SI branches of shared output nets, because the chain heads are also
 timed from scan_in in func. After routing and extraction, 22 links missed hold
-in shift at FF, the worst by 104 ps. The padding now follows the func repair
-of the tree stage, a second pass tops it up after the func repair on the
-global routes, and a third pass reads the extracted detailed routes. The third
-pass moves only its own new cells, takes the wires off the nets they join, and
-the router then routes those nets again around the rest.
+in shift at FF, the worst by 104 ps (run 4 of the run table), when no later
+pass topped the padding up. The padding then moved behind the func repair of
+the tree stage, a second pass was added to top it up after the func repair on
+the global routes, and a third to read the extracted detailed routes. The
+third pass moves only its own new cells, takes the wires off the nets they
+join, and the router then routes those nets again around the rest. The ECO
+stage later added a fourth, after its own func repair.
+
+Behind the func repair, the links took func hold buffers first: an SI pin is
+timed in func as well, against the core clock's 10 ps of hold uncertainty,
+and a link from one register to the next in a group with 30 ps of skew fails
+it. On the layout of run 19 some 1,650 of the 5,095 func hold buffers sat on
+scan links, and every one of those links then took its full shift padding on
+top. With the three top-up passes in place, run 20 pads the links right after
+the tree again, before the first func repair. The func repair then finds the
+links met, and the passes after it restore what it takes away.
 
 Estimated and routed wires differ by up to 25 ps on the long chain-head nets.
 With the second pass alone, one link and one scan output of the routed layout
@@ -108,30 +119,34 @@ keeps ``*_ASAP7_75t_SRAM`` on every repair's don't-use list, so that only the
 padding step places it, at 47 ps a cell. Run 19 padded the 8,037 links with
 23,876 high-Vt cells and 273 SLVT chain-head buffers:
 
-=========================  ===========  ===========
-Layout                     Run 18       Run 19
-=========================  ===========  ===========
-HB4xp67 cells              30,898 R     23,876 SRAM
-SLVT chain-head buffers    259          273
-Placed cells               85,092       78,910
-Cell area (um2)            10,975       10,332
-Routed utilization         55.6%        54.1%
-Hold in shift, FF          +7.2 ps      +5.5 ps
-Setup in func, SS          +12.9 ps     +2.5 ps
-Shift workload power       26.5 mW      26.1 mW
-=========================  ===========  ===========
+=========================  ===========  ===========  ===========
+Layout                     Run 18       Run 19       Run 20
+=========================  ===========  ===========  ===========
+HB4xp67 cells              30,898 R     23,876 SRAM  25,476 SRAM
+SLVT chain-head buffers    259          273          300
+Func hold buffers          -            5,095        2,161
+Placed cells               85,092       78,910       77,586
+Cell area (um2)            10,975       10,332       10,296
+Routed utilization         55.6%        54.1%        54.1%
+Hold in shift, FF          +7.2 ps      +5.5 ps      +6.5 ps
+Setup in func, SS          +12.9 ps     +2.5 ps      +14.7 ps
+Shift workload power       26.5 mW      26.1 mW      25.9 mW
+=========================  ===========  ===========  ===========
 
-Slack and power are sign-off's (runs 7 and 8). The ECO stage found func
-setup at -16.1 ps on the extracted routes, against +9.7 ps in run 18, from
+Slack and power are sign-off's (runs 7, 8 and 10). In run 19 the ECO stage
+found func setup at -16.1 ps on the extracted routes, against +9.7 ps in run 18, from
 the gather queue's count to the source staging macros and on a chain head,
 and repaired it to +5.0 ps with 333 cells. Sign-off read +2.5 ps on the same
 chain head. The count is still above the 20,000 planned, because the design
 has 8,037 registers, not the 5,400 to 6,200 estimated.
 
-
-The functional hold repair still uses RVT and LVT buffers, 5,095 of them on
-the layout of run 19, about 900 of which delay the source staging write data
-in the west channel. A trial that freed the high-Vt delay cells for the
-tree stage's hold repair as well inserted 2,312 hold buffers there instead of
-2,910, and the finish stage then found 284 ports without a buffer of their
-own, so it was not kept.
+The functional hold repair uses RVT and LVT buffers, 5,095 of them on the
+layout of run 19, some 1,650 of which sat on scan links and about 2,200 on
+the macros' write data. Run 20 pads the links before the func repair and
+clocks the macros ahead of their groups (Core and fabric clock trees), and
+places 2,161. Its padding is 1,627 cells larger, because the links no longer
+take func buffers first, and the placed cells are 1,324 fewer. A trial that
+freed the high-Vt delay cells for the tree stage's hold repair as well
+inserted 2,312 hold buffers there instead of 2,910 (run 19's flow), and the
+finish stage then found 284 ports without a buffer of their own, so it was
+not kept.

@@ -10,7 +10,9 @@ through the ECO stage, with longer benches, and run 5 the same DEF again,
 rebuilt at commit 4e4f061 in a clean clone. Runs 6 and 7 judged the layouts of the
 clock-gated RTL (Clock gating of the wide banks), built at commits 07984af
 and b750c54, and run 8 the layout with high-Vt scan padding, built at commit
-e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2.
+e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2. Run 10
+judged the layout with the SRAM clocks ahead of their groups, built at
+commit e41536b.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
@@ -235,6 +237,38 @@ there, and ``signoff lock`` in the project's checkout at the same commit
 passed. The shift IR run (26.1 mW), the project's own checks and the
 hand-off views of the same target passed.
 
+Run 10: SRAM clocks ahead, finer group balance, padding first
+-------------------------------------------------------------
+
+``make signoff`` at commit e41536b in its own worktree, on run 20 of the
+layout runs, eight jobs, about 80 minutes in all (37 for the main
+configuration)::
+
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.75%)
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed      (VDD 1.583%, VSS 1.690%)
+    PASS  drc          3 of 3 items passed      (0 violations; 67,318 markers of stock rules)
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote ``runs/signoff.csv`` (``--record``). The worst func setup path
+at SS is still a chain head, now 12 ps further from its limit, and the worst
+hold in shift at FF a chain head too::
+
+    setup/func/SS: 0.014725 ns (at least 0), scan_in[7] to u_source_staging.window_high[154]$_DFF_P_/SI
+    hold/func/FF: 0.015713 ns (at least 0), hwdata[26] to u_ahb_registers.request_data[26]$_DFFE_PP_/D
+    hold/shift/FF: 0.006549 ns (at least 0), scan_in[14] to u_descriptor_sequencer.lane_offset[13][0]$_DFF_P_/SI
+
+With the write data of the source staging macros no longer padded for hold,
+the west channel is no longer the worst spot: the worst func drop is 1.58%
+on VDD at the table macro ``u_datatype_table.u_high_bank`` and 1.69% on VSS
+at the leaf clock buffer in the channel of the east output staging columns,
+as in run 7. In the shift run the worst drop fell from 1.12% to 0.46% (VDD)
+and 0.52% (VSS).
+
 Shift IR workload
 -----------------
 
@@ -243,47 +277,49 @@ differs from the main one in its power table alone. On the layout of runs 1
 to 5 both passed with 27.4 mW, the macros idle, and a worst drop of 0.633% on
 VDD and 0.689% on VSS. On the layout of run 7 both passed with 26.5 mW
 and a worst drop of 0.658% on VDD and 0.516% on VSS, and on that of run 8
-with 26.1 mW and 1.124% on VDD and 0.638% on VSS.
+with 26.1 mW and 1.124% on VDD and 0.638% on VSS. On that of run 10 both
+passed with 25.9 mW and 0.462% on VDD and 0.519% on VSS.
 
 Figures
 -------
 
-=====================================  ====================  ====================  ====================  ========
-Figure                                 Runs 1 to 5           Run 7                 Run 8                 Limit
-=====================================  ====================  ====================  ====================  ========
-Setup slack, func at SS                +29.1 ps              +12.9 ps              +2.5 ps               0
-Setup slack, func at TT / FF           +155.1 / +213.9       +150.8 / +214.9       +146.2 / +210.3
-Hold slack, func and capture at FF     +11.5 ps              +14.5 ps              +13.7 ps              0
-Hold slack, shift at FF                +5.7 ps               +7.2 ps               +5.5 ps               0
-Core clock insertion at SS (mean)      285.3 ps              281.6 ps              286.5 ps
-Clock skew                             36.9 ps               28.2 ps               26.0 ps
-Port register skew                     16.0 ps               13.0 ps               13.9 ps
-Clock slew at TT                       27.1 ps               32.6 ps               32.6 ps               60 ps
-Power, func workload                   96.3 mW               91.6 mW               91.5 mW
-  of which macros                      63.9 mW               63.8 mW               63.8 mW
-  of which clock network               5.5 mW                4.2 mW                4.3 mW
-  of which registers                   12.9 mW               10.5 mW               10.4 mW
-  of which other logic                 14.1 mW               13.1 mW               12.9 mW
-Power, shift workload                  27.4 mW               26.5 mW               26.1 mW
-IR drop, func (VDD / VSS)              1.711% / 1.736%       1.584% / 1.641%       1.853% / 1.605%       2.4%
-IR drop, shift (VDD / VSS)             0.633% / 0.689%       0.658% / 0.516%       1.124% / 0.638%       2.4%
-Wire length                            626,173 um            613,960 um            606,613 um
-Placed cells                           87,119                85,092                78,910
-Synthesized cells                      47,817                44,371                44,371
-Die                                    302.45 x 153.36 um    299.70 x 152.28 um    299.70 x 152.28 um
-=====================================  ====================  ====================  ====================  ========
+=====================================  ====================  ====================  ====================  ====================  ========
+Figure                                 Runs 1 to 5           Run 7                 Run 8                 Run 10                Limit
+=====================================  ====================  ====================  ====================  ====================  ========
+Setup slack, func at SS                +29.1 ps              +12.9 ps              +2.5 ps               +14.7 ps              0
+Setup slack, func at TT / FF           +155.1 / +213.9       +150.8 / +214.9       +146.2 / +210.3       +156.0 / +221.7
+Hold slack, func and capture at FF     +11.5 ps              +14.5 ps              +13.7 ps              +15.7 ps              0
+Hold slack, shift at FF                +5.7 ps               +7.2 ps               +5.5 ps               +6.5 ps               0
+Core clock insertion at SS (mean)      285.3 ps              281.6 ps              286.5 ps              289.2 ps
+Clock skew                             36.9 ps               28.2 ps               26.0 ps               22.5 ps
+Port register skew                     16.0 ps               13.0 ps               13.9 ps               11.6 ps
+Clock slew at TT                       27.1 ps               32.6 ps               32.6 ps               32.5 ps               60 ps
+Power, func workload                   96.3 mW               91.6 mW               91.5 mW               91.1 mW
+  of which macros                      63.9 mW               63.8 mW               63.8 mW               63.8 mW
+  of which clock network               5.5 mW                4.2 mW                4.3 mW                4.3 mW
+  of which registers                   12.9 mW               10.5 mW               10.4 mW               10.5 mW
+  of which other logic                 14.1 mW               13.1 mW               12.9 mW               12.5 mW
+Power, shift workload                  27.4 mW               26.5 mW               26.1 mW               25.9 mW
+IR drop, func (VDD / VSS)              1.711% / 1.736%       1.584% / 1.641%       1.853% / 1.605%       1.583% / 1.690%       2.4%
+IR drop, shift (VDD / VSS)             0.633% / 0.689%       0.658% / 0.516%       1.124% / 0.638%       0.462% / 0.519%       2.4%
+Wire length                            626,173 um            613,960 um            606,613 um            598,278 um
+Placed cells                           87,119                85,092                78,910                77,586
+Synthesized cells                      47,817                44,371                44,371                44,371
+Die                                    302.45 x 153.36 um    299.70 x 152.28 um    299.70 x 152.28 um    299.70 x 152.28 um
+=====================================  ====================  ====================  ====================  ====================  ========
 
 Runs 1 to 5 judged the layout of the RTL frozen at 3e26e83, without clock
-gates, and runs 7 and 8 that of the gated RTL of commit c67c4d0, with the
-scan links padded in RVT and in high-Vt cells. Power is at TT on the bench's
+gates, and runs 7, 8 and 10 that of the gated RTL of commit c67c4d0, with the
+scan links padded in RVT and in high-Vt cells, and in run 10 with the SRAM
+clocks ahead of their groups. Power is at TT on the bench's
 full-rate workload run, and no partly idle stream was measured. The drop maps
 are ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_VDD.png`` and
 ``ir_shift_VSS.png``, drawn by ``scripts/drop_map.py`` from the pin voltages
-of run 8 and its shift IR run, on a scale from 0 to 2.4%. The worst func drop
-lies in the channel of the west source staging columns (VDD) and at a clock
-buffer in the channel of the east output staging columns (VSS). In run 7 it lay at the table macro
-``u_datatype_table.u_high_bank``.
+of run 10 and its shift IR run, on a scale from 0 to 2.4%. The worst func drop
+lies at the table macro ``u_datatype_table.u_high_bank`` (VDD) and at a clock
+buffer in the channel of the east output staging columns (VSS), as in run 7.
+In run 8 it lay in the channel of the west source staging columns.
 
 Not judged here: the macros have typical Liberty only, so their paths are
 estimates, and their power is the configured 3.5 and 1.5 mW each. Glitch
-power is left out. The deck ran on 96 of the die's 480 windows in runs 7 and 8.
+power is left out. The deck ran on 96 of the die's 480 windows in runs 7, 8 and 10.
