@@ -350,7 +350,7 @@ Hold in shift
 
 The scan clocks carry 150 ps of uncertainty for hold as well as setup. At FF an SDFHx1 link has about 35 ps of clock-to-output and no logic, so with the capturing register's hold requirement every link misses hold by about 130 ps. Each link is padded on its scan-in branch alone, never on a net that also feeds logic. HB4xp67 delay cells are taken off the platform's don't-use list for this, in the kit's high-Vt flavour (the ``_SRAM`` cells), which no other stage may use. At FF and its own load this cell takes about 46 ps, against 37 ps in RVT, so a link with its 15 ps margin at the tree stage needs three cells where RVT needs four. The register estimates give 5,400 to 6,200 links, so the padding comes to about 16,000 to 19,000 cells and 1,600 to 1,900 um2 (0.10 um2 a cell). The cells switch on every shift edge, so the shift IR workload includes them.
 
-Hold in shift is repaired in the shift mode with ``scan_en`` held high. The flow's timer passes a scan clock through a clock gate whose test enable is held high, as sign-off does, so the flow times shift with ``scan_en`` held high and pads the links of gated registers with the rest.
+Hold in shift is repaired in the shift mode with ``scan_en`` held high, right after the clock tree is built and before the first functional repair, because an SI pin is timed in func as well and the functional hold repair would otherwise pad the links with its own buffers first. Later passes top the padding up after each functional repair. The flow's timer passes a scan clock through a clock gate whose test enable is held high, as sign-off does, so the flow times shift with ``scan_en`` held high and pads the links of gated registers with the rest.
 
 Capture
 ^^^^^^^

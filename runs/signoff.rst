@@ -12,7 +12,7 @@ clock-gated RTL (Clock gating of the wide banks), built at commits 07984af
 and b750c54, and run 8 the layout with high-Vt scan padding, built at commit
 e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2. Run 10
 judged the layout with the SRAM clocks ahead of their groups, built at
-commit e41536b.
+commit e41536b, which run 11 rebuilt in a clean clone at commit f312868.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
@@ -268,6 +268,27 @@ on VDD at the table macro ``u_datatype_table.u_high_bank`` and 1.69% on VSS
 at the leaf clock buffer in the channel of the east output staging columns,
 as in run 7. In the shift run the worst drop fell from 1.12% to 0.46% (VDD)
 and 0.52% (VSS).
+
+Run 11: release run from a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit f312868, in a fresh clone
+with an empty build folder, eight jobs. Synthesis and the layout took about
+ten minutes and rebuilt the DEF of run 10, byte for byte. The main
+configuration took about an hour, beside a run of CI on the same machine,
+and every recorded figure came within 2% of ``runs/signoff.csv``::
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+As in run 9, lock was not applicable in a clone outside the project's usual
+folder, and ``signoff lock`` in the project's checkout at the same commit
+passed. The shift IR run (25.9 mW, 0.462% and 0.519%), the project's own
+checks and the hand-off views of the same target passed; the whole target
+took 111 minutes.
 
 Shift IR workload
 -----------------
