@@ -1,4 +1,4 @@
-include = ["signoff/onager_dte.limits.toml", "signoff/onager_dte.implementation.toml", "signoff/onager_dte.bumps.toml"]
+include = ["signoff/onager_dte.limits.toml", "signoff/onager_dte.implementation.toml", "signoff/onager_dte.bumps.toml", "signoff/onager_dte.faults.toml"]
 
 # functional workload: full-rate stream of 2-byte fields, swapped and widened
 [power]
