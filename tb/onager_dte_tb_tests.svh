@@ -1296,6 +1296,8 @@
     task automatic test_range();
       message_plan plan;
       logic [63:0] jumping[$];
+      logic [63:0] slow_walk[$];
+      logic [63:0] filling[$];
       logic [63:0] reaching[$];
       logic [63:0] early[$];
       logic [63:0] straddle[$];
@@ -1315,6 +1317,21 @@
         plan = fixed_message(0, jumping, 1, 0, 0, 40);
         send_plan(plan);
       end
+      wait_idle(8000);
+
+      // field 1 steps back after a slow walk
+      // Field 0 takes four cycles a line, and the next message's 256 lines come in at full rate
+      // meanwhile. Source staging is full before field 1 reads lines 0 to 71 again, and those
+      // lines must still be held.
+      slow_walk.push_back(make_field(0, 1, 1, 0, 0, 288, 8));
+      slow_walk.push_back(make_field(0, 4, 4, 0, 0, 576, 4));
+      foreach (slow_walk[f]) write_entry(10 + f, slow_walk[f]);
+      filling.push_back(make_field(0, 4, 4, 0, 0, 2048, 4));
+      write_entry(12, filling[0]);
+      plan = fixed_message(10, slow_walk, 1, 0, 0, 72);
+      send_plan(plan);
+      plan = fixed_message(12, filling, 1, 0, 0, 256);
+      send_plan(plan);
       wait_idle(8000);
 
       // 300 lines, elements every 8 lines: element 32 starts at byte 8192
