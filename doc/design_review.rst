@@ -121,3 +121,75 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A power-up reset rule in Onager-DTE interface, Resets: both resets held together for at least 16 rising edges of each clock, which fills the settle history and lets each echo reach the other side. The link's timing after a short reset of one domain, which the ports depend on, is left as it was.
      - ``make reset-x-check``: the routed netlist and the RTL from an unknown state, after the power-up reset, a core reset alone and a fabric reset alone, with no control output unknown for 256 core and 128 ``hclk`` cycles each. ``make reset-x-short-power-up`` shows the miss after a power-up reset of four edges.
      - passes (routed netlist of commit da45ac2)
+
+Planted faults
+--------------
+
+Each fix that lives in the RTL is also planted back, as a patch that brings the failing case of its row back into a copy of the project. The sign-off check ``faults`` applies each patch in turn and passes only where the named testbench run, which passes on the design, then fails. The patches lie in ``tests/cases/faults`` and are listed in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 32
+
+   * - Row
+     - Planted fault
+     - Run
+     - How the run fails
+   * - DR-1
+     - ``gin_ready`` follows the line credits alone, without the free count of the gather queue
+     - ``bank_conflict``
+     - a gather line is lost, and the assertion that every accepted line is written fires
+   * - DR-2
+     - the packer writes a line only once it is complete
+     - ``latency``
+     - the RTL assertion of the 10-cycle bound
+   * - DR-16
+     - the packer writes its incomplete line only in a cycle without new bytes
+     - ``latency``
+     - the RTL assertion of the 10-cycle bound
+   * - DR-3
+     - the saturation direction comes from the sign of the kept bytes
+     - ``conversion``
+     - wrong saturated values
+   * - DR-5
+     - each AHB word write goes to its own table macro at once
+     - ``table``
+     - the read-back of the low word
+   * - DR-13
+     - an AHB table access takes the port only in a cycle without a sequencer read
+     - ``table``
+     - an access takes 565 ``hclk`` cycles, against the bound of 24
+   * - DR-6
+     - output staging reads against the lines held in the packet queue, without the line in flight
+     - ``backpressure``
+     - a packet line is lost
+   * - DR-6
+     - two credits of the packet queue instead of three
+     - ``workload``
+     - 19.7 packed bytes a cycle, against 32.0
+   * - DR-14
+     - the lines of a message are freed once its ``gin_last`` line is stored
+     - ``range``
+     - a field that steps back after a slow walk reads a line of the next message
+   * - DR-14
+     - a message that ends before its last line arrives never frees its lines
+     - ``range``
+     - the engine stops
+   * - DR-14
+     - an element beyond line 255 is no range error
+     - ``range``
+     - the engine stops
+   * - DR-4
+     - the AHB request toggle is cleared only by the fabric reset
+     - ``core_reset``
+     - a stale or repeated access
+   * - DR-15
+     - each side drops its reset request when its own reset ends, without the peer's acknowledge
+     - ``core_reset``
+     - the core repeats the last ``CTRL`` write
+   * - DR-17
+     - a side echoes the peer's reset request only while it requests itself
+     - ``fabric_reset``
+     - the link stays down
+
+The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Three weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. The two quiet cycles of the DR-15 link cannot be planted usefully, because in zero-delay simulation both synchronizers settle in the same cycle and the skew that the rule guards against never occurs. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
