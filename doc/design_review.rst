@@ -138,7 +138,7 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
    * - DR-1
      - ``gin_ready`` follows the line credits alone, without the free count of the gather queue
      - ``bank_conflict``
-     - a gather line is lost, and the assertion that every accepted line is written fires
+     - the RTL assertion that every accepted gather line has room in the queue
    * - DR-2
      - the packer writes a line only once it is complete
      - ``latency``
@@ -158,11 +158,11 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
    * - DR-13
      - an AHB table access takes the port only in a cycle without a sequencer read
      - ``table``
-     - an access takes 565 ``hclk`` cycles, against the bound of 24
+     - the RTL assertion of the 8-cycle wait for the table
    * - DR-6
      - output staging reads against the lines held in the packet queue, without the line in flight
      - ``backpressure``
-     - a packet line is lost
+     - the RTL assertion that the packet queue keeps every line read for it
    * - DR-6
      - two credits of the packet queue instead of three
      - ``workload``
@@ -170,26 +170,26 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
    * - DR-14
      - the lines of a message are freed once its ``gin_last`` line is stored
      - ``range``
-     - a field that steps back after a slow walk reads a line of the next message
+     - a field that steps back after a slow walk packs a line of the next message
    * - DR-14
      - a message that ends before its last line arrives never frees its lines
      - ``range``
-     - the engine stops
+     - the engine is not idle after 8,000 cycles
    * - DR-14
      - an element beyond line 255 is no range error
      - ``range``
-     - the engine stops
+     - the engine is not idle after 8,000 cycles
    * - DR-4
      - the AHB request toggle is cleared only by the fabric reset
      - ``core_reset``
-     - a stale or repeated access
+     - a table read after the core reset returns zero
    * - DR-15
      - each side drops its reset request when its own reset ends, without the peer's acknowledge
      - ``core_reset``
-     - the core repeats the last ``CTRL`` write
+     - the core repeats the last ``CTRL`` write, so ``dsc_ready`` is high while ``CTRL.ENABLE`` is clear
    * - DR-17
      - a side echoes the peer's reset request only while it requests itself
      - ``fabric_reset``
-     - the link stays down
+     - an ERROR response with both domains out of reset
 
 The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Three weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. The two quiet cycles of the DR-15 link cannot be planted usefully, because in zero-delay simulation both synchronizers settle in the same cycle and the skew that the rule guards against never occurs. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
