@@ -13,6 +13,7 @@ and b750c54, and run 8 the layout with high-Vt scan padding, built at commit
 e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2. Run 10
 judged the layout with the SRAM clocks ahead of their groups, built at
 commit e41536b, which run 11 rebuilt in a clean clone at commit f312868.
+Run 12 rebuilt it again at commit 0bd9384 on a replaced machine.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
@@ -289,6 +290,28 @@ folder, and ``signoff lock`` in the project's checkout at the same commit
 passed. The shift IR run (25.9 mW, 0.462% and 0.519%), the project's own
 checks and the hand-off views of the same target passed; the whole target
 took 111 minutes.
+
+Run 12: rebuild on a replaced machine
+-------------------------------------
+
+``make signoff`` at commit 0bd9384, on a new machine of the same kind with
+the same tool versions and an empty build folder, eight jobs. Synthesis and
+the layout took nine minutes and gave the DEF of runs 10 and 11 byte for
+byte (MD5 72181c08). The main configuration took 42 minutes and found every
+figure equal to run 10, so ``--record`` left ``runs/signoff.csv`` as it was::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS onager_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    figures: ... power_mw=91.087 period_ns=0.888 setup_slack_ns=0.014725 hold_slack_ns=0.006549 ...
+
+The shift IR run (25.9 mW, 0.462% on VDD and 0.519% on VSS), the project's
+own checks and the hand-off views of the same target passed, and the whole
+target took 81 minutes.
 
 Shift IR workload
 -----------------
