@@ -22,14 +22,32 @@ Clocks
      - 200 MHz each, asynchronous to both
      - Shift clocks of shift groups 0 to 3, in shift only
 
-The core clock tree of each engine has at most 350 ps of insertion delay and at most 80 ps of skew at SS, over every core-clock sink including the SRAM clock pins. The NIC balances its clock distribution to the four engines against that insertion, so that the engines and their neighbours see the same edge within the NIC's own skew budget. The delivered Liberty views will carry the block's measured insertion, and the NIC's timing of the port paths should use it.
+The core clock tree of each engine has at most 350 ps of insertion delay and at most 80 ps of skew at SS, over every core-clock sink including the SRAM clock pins. The NIC balances its clock distribution to the four engines against that insertion, so that the engines and their neighbours see the same edge within the NIC's own skew budget.
 
-Inside the block, the clock arrival at every port register lies within 44 ps of the mean arrival of that clock at every corner, with a target of 30 ps. The NIC can therefore treat the gather, descriptor and packet registers as clocked at the mean insertion.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core clock insertion, all sinks
+     - Skew
+   * - SS
+     - 253 to 299 ps
+     - 46 ps
+   * - TT
+     - 195 to 221 ps
+     - 26 ps
+   * - FF
+     - 158 to 180 ps
+     - 22 ps
+
+These are the routed and extracted arrivals at the 7,945 core-clock sinks (Core and fabric clock trees, Results). At SS the earliest sinks are the SRAM clock pins, which are clocked about 25 ps ahead of the registers of their shift group. The Liberty views time every port against the clock pin, so the insertion is part of their arcs, and the NIC's timing of the port paths should use those arcs.
+
+Inside the block, the clock arrival at every port register lies within 44 ps of the mean arrival of that clock at every corner, with a target of 30 ps, and the routed layout keeps the three port columns within 13 ps of it. The NIC can therefore treat the gather, descriptor and packet registers as clocked at the mean insertion.
 
 Resets
 ------
 
-Each clock domain has its own reset, ``core_rst_n`` for the core clock and ``hresetn`` for the fabric clock, both active low. Either reset can be asserted alone at any time, asynchronously to its clock. A reset must span at least three rising edges of the domain's clock, and the clock must keep running for four edges after assertion, because the reset is synchronized and applied by registers in that domain. Release is synchronized inside the block. While a domain is in reset its ports accept nothing. The other domain keeps to its protocol, and the AHB slave answers ERROR while the core domain is in reset. What each reset clears and what it leaves is given in Onager-DTE interface, Resets.
+Each clock domain has its own reset, ``core_rst_n`` for the core clock and ``hresetn`` for the fabric clock, both active low. Either reset can be asserted alone at any time, asynchronously to its clock. A reset must span at least three rising edges of the domain's clock, and the clock must keep running for four edges after assertion, because the reset is synchronized and applied by registers in that domain. At power-up both resets must be asserted together until each clock has made at least 16 rising edges, so that the link between the domains settles. Release is synchronized inside the block. While a domain is in reset its ports accept nothing. The other domain keeps to its protocol, and the AHB slave answers ERROR while the core domain is in reset. What each reset clears and what it leaves is given in Onager-DTE interface, Resets.
 
 Test protocol
 -------------
@@ -58,7 +76,7 @@ Test protocol
 
 The NIC's test program shifts every block at once, so each engine shifts its four groups on separate edges to spread the supply current. The NIC's test clock controller supplies the stagger. It drives one shift clock for each group, with rising edges 1.25 ns apart in the order group 0 to group 3, and stops them outside shift. The block cannot make these edges from one clock, because a delay line's spread between FF and SS would close the gap from group 3 to the next group 0. The block is built to keep the arrivals of neighbouring groups at least 1.0 ns apart at every corner, provided that the edges reach its pins 1.25 ns apart.
 
-There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to shift group g = c div 4, so it shifts on ``scan_clk<g>``. The chains are balanced within 5%, at about 390 registers each on the planned register count. ``scan_out`` is held low while ``scan_en`` is low. The 20 clock gates of the wide banks take ``scan_en`` as their test enable, so every gated register shifts on each edge of its group clock, and in capture each gate follows its functional enable. The chain order is given in the scan report of each layout.
+There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to shift group g = c div 4, so it shifts on ``scan_clk<g>``. The chains are balanced within 5%, and the signed-off layout has 502 or 503 registers on each of them, 8,037 in all. ``scan_out`` is held low while ``scan_en`` is low. The 20 clock gates of the wide banks take ``scan_en`` as their test enable, so every gated register shifts on each edge of its group clock, and in capture each gate follows its functional enable. The chain order is delivered with the hand-off views. Each scan register passes its inverted output (QN) along the chain, and the order file gives each chain's polarity from ``scan_in`` to ``scan_out``.
 
 While the chains shift, both resets are held released, and the functional pins are exchanged at the stagger. The tester changes a functional input no later than 355 ps after the edge of the group before the one that captures it (``scan_clk3`` for the west and south inputs, ``scan_clk2`` for ``pkt_ready``), and strobes a functional output no earlier than the edge of the group after the one that launches it (``scan_clk1`` for the west and south outputs, ``scan_clk0`` of the next period for the packet outputs). A strobe on the launching group's own edge would need hold padding on the gather and packet paths that the functional budgets cannot spare.
 
@@ -114,7 +132,20 @@ The figures left inside the block take out the setup uncertainty of the clock (2
 Power and IR drop
 -----------------
 
-The block draws about 55 mW at TT in full-rate functional operation (31 mW of SRAM, about 9 mW of clock and 15 mW of other logic). This is an estimate, and the shift power has no estimate yet. Both come from the signed-off workloads once the final netlist exists.
+The power below comes from the routed netlist with its parasitics at TT, on the two workloads that are signed off (Sign-off runs, Figures). The SRAM figures rest on the macros' typical views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Worst static drop (VDD, VSS)
+   * - Full-rate stream of 2-byte fields, swapped and widened
+     - 91.1 mW, of which 63.8 mW SRAM and 4.3 mW clock network
+     - 1.58%, 1.69%
+   * - Scan shift of random patterns, four staggered clocks
+     - 25.9 mW, the SRAMs idle
+     - 0.46%, 0.52%
 
 VDD and VSS bumps each lie on a 50 um pitch over the block, offset from each other by 25 um, and feed the block's M9 mesh directly. M8 and M9 over the block carry only its power mesh, and its signals stay on M1 to M7.
 
@@ -123,35 +154,44 @@ The static IR drop limit is 3% of the supply per rail at 1.25 times the workload
 Hand-off views
 --------------
 
+``make handoff`` writes every view from the routed layout into ``build/handoff/``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Status
    * - GDS
-     - Routed layout, merged with the cell and macro layouts
-     - Not yet built
+     - ``onager_dte.gds``
+     - Routed layout with fill, merged with the cell and macro layouts
    * - LEF
-     - Abstract with pin order and edges, routing blockages on M1 to M7 and power on M8 and M9
-     - Not yet built
+     - ``onager_dte.lef``
+     - Abstract with the pins in the port order of the RTL, obstructions on M1 to M7 and power on M8 and M9
    * - Liberty
-     - Timing model for each corner (SS, TT, FF)
-     - Not yet built
+     - ``onager_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Functional timing model for each corner, each written in a session with that corner alone
    * - Netlist
-     - Final gate-level netlist with scan chains
-     - Not yet built
+     - ``onager_dte.v``
+     - Final netlist with scan chains, fill and taps left out
    * - SPEF
-     - Extracted parasitics for each corner
-     - Not yet built
+     - ``onager_dte.spef``
+     - Parasitics extracted from the routed layout
    * - SDC
-     - Constraints for each mode (functional, shift, capture)
-     - Not yet built
+     - ``onager_dte_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+     - Constraints for each mode
+   * - Scan chains
+     - ``onager_dte_scan_chains.json``
+     - Registers of each chain in shift order, with its group, clock and polarity
    * - Sign-off limits
+     - ``onager_dte.limits.toml``
      - The locked targets of the level ``onager_dte``
-     - Available
 
-Not yet available
------------------
+Limitations of the views
+------------------------
 
-No view of the block exists yet apart from its sign-off limits. The RTL, the constraints and the flow are still being written, and no synthesis, placement or routing run has been made. All of the physical views (GDS, LEF, Liberty and SPEF) are therefore still open, and so are the netlist and the SDC. The pin order depends on the first floorplan. Until the runs exist, every figure in these notes is a planned estimate, including the clock insertion, the port figures, the power and the IR drop, and the block is not signed off.
+The SRAM macros have a typical timing view only, so every figure that depends on them (read and write timing, SRAM power) is an estimate, with a derate of 10% in the block's constraints.
+
+The Liberty views model functional mode, and their arcs carry the block's 5% derates. The clock-domain crossing exceptions end inside the block and are not part of the views.
+
+The written SDC names, for each port budget, the register that the SS corner places nearest the mean clock arrival. The block's own constraints pick that register at each corner, so hold at FF read from the written SDC can differ from the block's sign-off by a few picoseconds.

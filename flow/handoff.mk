@@ -9,18 +9,29 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_LIMITS := $(HANDOFF_DIR)/$(TOP).limits.toml
+HANDOFF_CHAINS := $(HANDOFF_DIR)/$(TOP)_scan_chains.json
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/libraries.tcl
 TOP_RTL := rtl/$(TOP).sv
 LIBERTY_CHECK = $(PYTHON) scripts/check_liberty.py --rtl $(TOP_RTL) --top $(TOP) --read-back "$(PNR)"
 
 .PHONY: handoff handoff-case vt-share vt-share-case
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
+handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_LIMITS) $(HANDOFF_CHAINS)
 	$(LIBERTY_CHECK) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(PNR_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_DIR)/final.$* $@
+
+$(HANDOFF_LIMITS): signoff/$(TOP).limits.toml
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# chain order from scan_in to scan_out, traced on the final netlist
+$(HANDOFF_CHAINS): $(PNR_DIR)/final.gds scripts/scan_chains.py
+	$(call trace_chains,$(HANDOFF_WORK)/chains,$(PNR_DIR)/final.v)
+	cp $(HANDOFF_WORK)/chains/chains.json $@
 
 $(HANDOFF_LEF): $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) scripts/lef_pin_order.py $(TOP_RTL)
 	mkdir -p $(HANDOFF_WORK)
