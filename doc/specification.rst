@@ -5,7 +5,7 @@ Onager-DTE packs and converts datatypes for the send path of the NIC. It takes 3
 
 The block is implemented flat in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C). It holds about 50,000 standard cells and ten SRAM macros. The top module and the sign-off level are both named ``onager_dte``. Port-level behaviour, the descriptor formats and the registers are given in Onager-DTE interface and are not repeated here.
 
-No netlist or layout has been built yet. Every size, delay and power figure in this document is therefore a planned estimate, and each is replaced by its measured value once the corresponding run exists.
+Figures marked as estimates are the plan's. Where a run has measured a figure, the section gives the measured value and names its run, and the figures of the signed-off layout are collected in Onager-DTE run records, Sign-off runs.
 
 Units and pipeline
 ------------------
@@ -14,60 +14,74 @@ Every unit runs on the core clock except the AHB register block, which runs on t
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 58 12 12
+   :widths: 18 50 10 10 12
 
    * - Unit
      - Function
      - Registers (est.)
      - Cells (est.)
+     - Registers (layout run 20)
    * - ``gather_input``
      - Registers the gather stream at the west edge into a three-line gather queue, zeroes disabled bytes, and writes each line into source staging
      - 1,100
      - 3,000
+     - 1,175
    * - ``source_staging``
      - Four line-interleaved 64x256 banks holding 256 lines. Keeps the window as two line registers, reads one new line when the window advances (two after a jump), and returns line credits
      - 650
      - 3,000
+     - 520
    * - ``descriptor_queue``
      - Four-entry queue of 64-bit message descriptors
      - 300
      - 1,000
+     - 331
    * - ``datatype_table``
      - 256 field descriptors of 64 bits in two 256x32 banks (low and high word). One read per cycle for the sequencer, and word access from the AHB side
      - 150
      - 800
+     - 39
    * - ``descriptor_sequencer``
      - Walks the repeat count and each field's count and stride. Issues the window reads and, for up to four fields a cycle, the registered per-output-byte selects and conversion controls
      - 1,200
      - 9,000
+     - 2,893
    * - ``byte_crossbar``
      - 32 output bytes, each a ``WINDOW_BYTES``-to-1 byte select from the window register, with the byte swap folded into the select. Also computes two saturation flags per element
      - 600
      - 14,000
+     - 857
    * - ``conversion_lanes``
      - Sign or zero extension and saturating narrowing between 1, 2, 4 and 8 bytes, per field, every cycle
      - 300
      - 4,000
+     - 265
    * - ``funnel_packer``
      - Rotates converted bytes to the current fill position and packs them into 32-byte lines
      - 800
      - 5,000
+     - 543
    * - ``output_staging``
      - Four line-interleaved 64x256 banks holding 256 lines, written by the packer and read in order into a three-entry packet queue at the east edge
      - 1,000
      - 3,500
+     - 1,135
    * - ``ahb_registers``
-     - AHB-Lite slave, control and status registers, table access, interrupt, and the link and handshake to the core clock
+     - AHB-Lite slave, control and status registers, table access, interrupt, and the link and handshake to the core clock. The fabric side is ``ahb_registers`` (100 registers) and the core side ``register_block`` (175)
      - 400
      - 2,000
+     - 275
    * - Total
      -
      - about 6,200
      - about 45,000
+     - 8,037, with the four reset synchronizer registers
+
+The sequencer holds more than twice its estimate. Its per-byte selects, range selects and lane controls for 32 output bytes take about 1,000 registers, and the queues of fields, chunks and slots that keep it at one window a cycle about 740.
 
 The sizing parameter ``WINDOW_BYTES`` sets the crossbar's source window. It is planned at 64 and may be set from 40 to 64. The window is line L and the first ``WINDOW_BYTES`` minus 32 bytes of line L+1. Below 64, an element that starts late in line L and runs past the window waits for the next window, so unaligned runs lose output bytes in proportion. The first synthesis is run at 64, and ``WINDOW_BYTES`` is then set to the value whose cell count comes nearest 50,000. The crossbar and its saturation-flag selects are the only logic that scales with it. The delay cells added by the scan hold repair (up to about 20,000, see Scan) are counted apart from the synthesized size.
 
-The first synthesis of the full RTL gave 54,333 cells at 64 (runs/, Window size). The counts at other values were 51,653 at 56, 51,085 at 52, 51,242 at 50, 50,317 at 49, 49,790 at 48 and 47,745 at 40, so ``WINDOW_BYTES`` is 48. The window then holds line L and the first 16 bytes of line L+1. The rate of an aligned or 16-byte-aligned contiguous field is unchanged, because at most 32 source bytes are needed for 32 output bytes. The workload run still gives 32.0 bytes a cycle. A 1:1 field that starts at a byte offset o within its line, with o not a multiple of 16, reaches only the elements that end within the window, so it gets 48 minus o bytes in the first cycle at a line and refills at the next line.
+The first synthesis of the full RTL gave 54,333 cells at 64 (run record Window size). The counts at other values were 51,653 at 56, 51,085 at 52, 51,242 at 50, 50,317 at 49, 49,790 at 48 and 47,745 at 40, so ``WINDOW_BYTES`` is 48. The window then holds line L and the first 16 bytes of line L+1. The rate of an aligned or 16-byte-aligned contiguous field is unchanged, because at most 32 source bytes are needed for 32 output bytes. The workload run still gives 32.0 bytes a cycle. A 1:1 field that starts at a byte offset o within its line, with o not a multiple of 16, reaches only the elements that end within the window, so it gets 48 minus o bytes in the first cycle at a line and refills at the next line.
 
 Pipeline
 ^^^^^^^^
@@ -506,7 +520,9 @@ The hand-off limit is 3% per rail at 1.25 times the workload's power. Sign-off r
    * - Total
      - about 55
 
-Over the 41,600 um2 core this is about 1.3 W/mm2. Each staging block draws 14 mW (four macros at 3.5 mW) in about 7,300 um2, or 1.9 W/mm2, and at a 50 um pitch it lies under only about three bumps of each rail. Scaled from a measured ASAP7 case (1.3% at 1.6 W/mm2 with pad-sized feeds), the estimated drop is about 1.1% on average and 1.6% over the staging blocks, against 2.4%. With one feed point per bump the staging blocks would reach about 3.2%. In shift each macro draws 0.1 mW, and half of the scan registers and the padding cells switch on every shift edge. The shift drop has no estimate yet and is taken from the shift workload run.
+Over the 41,600 um2 core this is about 1.3 W/mm2. Each staging block draws 14 mW (four macros at 3.5 mW) in about 7,300 um2, or 1.9 W/mm2, and at a 50 um pitch it lies under only about three bumps of each rail. Scaled from a measured ASAP7 case (1.3% at 1.6 W/mm2 with pad-sized feeds), the estimated drop is about 1.1% on average and 1.6% over the staging blocks, against 2.4%. With one feed point per bump the staging blocks would reach about 3.2%. In shift each macro draws 0.1 mW, and half of the scan registers and the padding cells switch on every shift edge. The shift drop had no estimate and is taken from the shift workload run.
+
+Sign-off run 10 measured 91.1 mW at TT on the functional workload: 63.8 mW in the macros, from their typical views and so an estimate, 4.3 mW in the clock network, 10.5 mW in the registers and 12.5 mW in other logic. The worst functional drop is 1.58% on VDD and 1.69% on VSS. The shift workload draws 25.9 mW with the macros idle, and its worst drop is 0.46% on VDD and 0.52% on VSS.
 
 Clock tree
 ----------
@@ -530,6 +546,8 @@ The core clock enters at the southwest corner, and the farthest sinks (output st
      - 350
 
 The group trunks run on M7 and M6 with a non-default rule of double width and spacing, buffered with LVT or SLVT clock buffers. The four group trees are balanced to each other after the tree is built. The SRAM clock pins are aimed 25 ps at SS ahead of the mean of their group's registers: the macros need 50 ps of hold on inputs that registers drive through one multiplexer, and their read data has some 300 ps of setup to spare, so the lead replaces hold padding on the write data and stays inside the 80 ps of skew. The fabric-clock tree is built to the same insertion as the core group trees, so that it stays inside group 0's shift window. The three port register columns are aimed at within 30 ps of the mean arrival (see Ports).
+
+In layout run 20 the routed tree reaches its 7,945 sinks 253 to 299 ps after the clock pin at SS, with 46 ps of skew, and 158 to 180 ps at FF with 22 ps (Core and fabric clock trees, Results).
 
 Timing budgets
 --------------
@@ -560,7 +578,7 @@ A path between two groups can lose up to another 80 ps to skew. The crossbar sta
 
 The gather inputs have 888 - 355 - 27 = 506 ps, about 500 ps, from pin to register. The packet outputs have 888 - 445 - 27 = 416 ps, about 410 ps, from register to pin. The descriptor inputs have 888 - 400 - 27 = 461 ps.
 
-Long paths found at placement are fixed in the RTL, by moving a register or splitting a stage, until placed timing at SS, with scan, clock gates, derates and uncertainty, is within 5% of the period (44 ps).
+Long paths found at placement are fixed in the RTL, by moving a register or splitting a stage, until placed timing at SS, with scan, clock gates, derates and uncertainty, is within 5% of the period (44 ps). In sign-off run 10 the worst functional setup slack at SS is +14.7 ps, on the scan-in branch of a chain head, which carries the delay cells of the shift hold padding.
 
 Sign-off
 --------
