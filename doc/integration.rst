@@ -167,7 +167,7 @@ Hand-off views
      - Routed layout with fill, merged with the cell and macro layouts
    * - LEF
      - ``onager_dte.lef``
-     - Abstract with the pins in the port order of the RTL, obstructions on M1 to M7 and power on M8 and M9
+     - Abstract with the pins in the port order of the RTL, obstructions on M1 to M9, and the VDD and VSS pins on the M9 straps
    * - Liberty
      - ``onager_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Functional timing model for each corner, each written in a session with that corner alone
