@@ -313,6 +313,21 @@ The shift IR run (25.9 mW, 0.462% on VDD and 0.519% on VSS), the project's
 own checks and the hand-off views of the same target passed, and the whole
 target took 81 minutes.
 
+The worst paths of runs 10 and 12 all start at a scan input, whose chain
+head carries the shift hold padding. Read from the timing tables of run 12,
+the functional logic itself has more room:
+
+======================  =========  ===============================================================
+Check                   Slack      Worst endpoint that no scan input feeds
+======================  =========  ===============================================================
+setup, func, SS         +35.2 ps   ``u_source_staging.u_bank2.u_ram/wd_in[115]`` from ``u_gather_input.queue_count[1]``
+setup, func, SS         +43.5 ps   a register (``u_descriptor_sequencer.g_walker[1].u_walker.limit[3]``)
+hold, func, FF          +15.9 ps   ``u_datatype_table.u_high_bank.u_ram/wd_in[3]`` from ``u_register_block.access_data[3]``
+======================  =========  ===============================================================
+
+At SS, 1,204 register data inputs and 106 scan inputs have less than 100 ps
+of setup slack in func mode.
+
 Shift IR workload
 -----------------
 
