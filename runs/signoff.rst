@@ -13,7 +13,8 @@ and b750c54, and run 8 the layout with high-Vt scan padding, built at commit
 e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2. Run 10
 judged the layout with the SRAM clocks ahead of their groups, built at
 commit e41536b, which run 11 rebuilt in a clean clone at commit f312868.
-Run 12 rebuilt it again at commit 0bd9384 on a replaced machine.
+Run 12 rebuilt it again at commit 0bd9384 on a replaced machine, and
+run 13 in a clean clone at commit 1f8a386, with the planted faults.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
@@ -313,20 +314,49 @@ The shift IR run (25.9 mW, 0.462% on VDD and 0.519% on VSS), the project's
 own checks and the hand-off views of the same target passed, and the whole
 target took 81 minutes.
 
-The worst paths of runs 10 and 12 all start at a scan input, whose chain
-head carries the shift hold padding. Read from the timing tables of run 12,
-the functional logic itself has more room:
+The worst setup path and the worst hold path in shift of runs 10 and 12
+start at a scan input, whose chain head carries the shift hold padding.
+Read from the timing tables of run 12, the functional logic itself has
+more room for setup:
 
 ======================  =========  ===============================================================
 Check                   Slack      Worst endpoint that no scan input feeds
 ======================  =========  ===============================================================
 setup, func, SS         +35.2 ps   ``u_source_staging.u_bank2.u_ram/wd_in[115]`` from ``u_gather_input.queue_count[1]``
 setup, func, SS         +43.5 ps   a register (``u_descriptor_sequencer.g_walker[1].u_walker.limit[3]``)
-hold, func, FF          +15.9 ps   ``u_datatype_table.u_high_bank.u_ram/wd_in[3]`` from ``u_register_block.access_data[3]``
+hold, func, FF          +15.7 ps   ``u_ahb_registers.request_data[26]`` from the port ``hwdata[26]``
 ======================  =========  ===============================================================
 
 At SS, 1,204 register data inputs and 106 scan inputs have less than 100 ps
 of setup slack in func mode.
+
+Run 13: release run with the planted faults
+-------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit 1f8a386, in a fresh
+clone with an empty build folder, eight jobs, beside a run of CI on the
+same machine. The layout came out as the DEF of runs 10 to 12, byte for
+byte. The main configuration now lists the 14 planted faults of Onager-DTE
+design review, Planted faults, and the range run of the testbench has the
+case that one of them called for. It took 40 minutes, and every recorded
+figure came within 2% of ``runs/signoff.csv``::
+
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.754%)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       14 of 14 items passed, 353 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+As in runs 9 and 11, lock was not applicable in a clone outside the
+project's usual folder, and ``signoff lock`` in the project's checkout at
+the same commit passed. The shift IR run (25.9 mW, 0.462% on VDD and
+0.519% on VSS), the project's own checks and the hand-off views, now with
+the scan chain order and the limits, passed, and the whole target took 82
+minutes.
 
 Shift IR workload
 -----------------
