@@ -21,6 +21,12 @@ SIMULATE := poppy sim
 # netlist runs: no timing, at most TOOL_THREADS threads
 NETLIST_SIM_OPTIONS := -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
+# testbench regression: one thread a run, many runs side by side
+# POPPY_OFF=link is the way that the simulator names for its known fault 1357
+# on the top-level testbench (README.rst, Simulation). The cache keeps one
+# build of the sources for every run.
+BENCH_SIMULATE = env POPPY_OFF=link $(SIMULATE) --threads 1 --build-threads 1 --cache $(BENCH_SIM_CACHE)
+
 # synthesis
 # The weak xp cells are barred as on the platform. Every register is a
 # rising-edge DFFHQN without set or clear, because the flow swaps it for an
