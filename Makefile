@@ -22,6 +22,7 @@ all: synth
 EQUIVALENCE_NETLIST := $(PLACED_NETLIST)
 include tools/tools.mk
 include scripts/netlist_sim.mk
+include scripts/regression.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,7 +46,8 @@ bump-sources: $(PNR_DIR)/floorplan.odb
 # the project's own checks on their bad inputs from tests/cases, each of
 # which must be refused for its own fault
 CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
-  reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case
+  reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case \
+  regression-case
 
 check-cases:
 	failed=""; \

@@ -1,0 +1,47 @@
+# testbench regression on many seeds, outside CI
+REGRESSION_DIR := build/regression
+REGRESSION_JOBS ?= 12
+REGRESSION_SEEDS ?= 1-1000
+
+# The bank conflict, conversion, latency and range runs draw nothing from the
+# seed, so they run once.
+REGRESSION_TESTS ?= random backpressure table core_reset fabric_reset \
+  bank_conflict:1 conversion:1 latency:1 range:1
+REGRESSION_PLUSARGS ?=
+REGRESSION_OUT ?= $(REGRESSION_DIR)/runs
+BENCH_SIM_CACHE := $(REGRESSION_DIR)/cache
+TB_FILES := tb/onager_dte_tb_pkg.sv tb/onager_dte_tb.sv
+REGRESSION = python3 scripts/regression.py --jobs $(REGRESSION_JOBS)
+
+check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
+	|| { echo "BENCH_SIMULATE is not set in tools/tools.mk"; exit 1; }
+
+.PHONY: regression regression-case
+
+regression:
+	$(check_sources)
+	$(check_bench_simulator)
+	rm -rf $(REGRESSION_OUT)
+	mkdir -p $(REGRESSION_OUT)
+	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(TB_FILES) > $(REGRESSION_DIR)/bench.f
+	$(REGRESSION) --seeds $(REGRESSION_SEEDS) --out $(REGRESSION_OUT) \
+	  --command "$(BENCH_SIMULATE) -Itb -f $(REGRESSION_DIR)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
+	  $(REGRESSION_TESTS)
+
+# A copy of the sources with the planted fault of DR-5 (a table entry written
+# in two halves) must fail the table runs, each of them by name.
+REGRESSION_CASE_DIR := $(REGRESSION_DIR)/case
+REGRESSION_CASE_FAULT := tests/cases/faults/table_entry_written_in_halves.patch
+
+regression-case:
+	$(check_sources)
+	$(check_bench_simulator)
+	rm -rf $(REGRESSION_CASE_DIR)
+	mkdir -p $(REGRESSION_CASE_DIR)/sources
+	cp -r rtl tb $(REGRESSION_CASE_DIR)/sources/
+	patch -s -d $(REGRESSION_CASE_DIR)/sources -p1 < $(REGRESSION_CASE_FAULT)
+	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(addprefix $(REGRESSION_CASE_DIR)/sources/,$(RTL_FILES) $(TB_FILES)) \
+	  > $(REGRESSION_CASE_DIR)/bench.f
+	! $(REGRESSION) --seeds 1-4 --out $(REGRESSION_CASE_DIR)/runs \
+	  --command "$(BENCH_SIMULATE) -I$(REGRESSION_CASE_DIR)/sources/tb -f $(REGRESSION_CASE_DIR)/bench.f --top onager_dte_tb" table
+	grep -c '^FAIL table seed [1-4]: BENCH FAIL' $(REGRESSION_CASE_DIR)/runs/summary.txt | grep -qx 4
