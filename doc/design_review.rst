@@ -118,7 +118,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - DR-18
      - At power-up the core reset is released before the fabric has echoed the core's reset request, so the acknowledge that the core samples holds no known value, while the settle history of the request, which is not reset, has not yet filled. In four-state simulation of the routed netlist the request then stays unknown, and ``dsc_ready`` with it, after resets of four edges each. Every two-state start recovered, and the RTL hid the case, because an ``if`` on an unknown condition takes the false branch. Found by the four-state reset check after the first full pass.
      - minor
-     - A power-up reset rule in Onager-DTE interface, Resets: both resets held together for at least 16 rising edges of each clock, which fills the settle history and lets each echo reach the other side. The link's timing after a short reset of one domain, which the ports depend on, is left as it was.
+     - A power-up reset rule in Onager-DTE interface, Resets: both resets held together for at least 16 rising edges of each clock, which fills the settle history and lets each echo reach the other side. The link's timing after a short reset of one domain, which the ports depend on, is left as it was. Clearing the settle history in reset was tried on the RTL of commit 2a43357. It removes the unknown, but the settle count then starts at the release, and the AHB side answered with ERROR an access made 8 or more ``hclk`` cycles after its release, where Onager-DTE interface, Resets asks for transfers to be accepted within 8 cycles, so ``+test=fabric_reset`` failed.
      - ``make reset-x-check``: the routed netlist and the RTL from an unknown state, after the power-up reset, a core reset alone and a fabric reset alone, with no control output unknown for 256 core and 128 ``hclk`` cycles each. ``make reset-x-short-power-up`` shows the miss after a power-up reset of four edges.
      - passes (routed netlist of commit da45ac2)
 
