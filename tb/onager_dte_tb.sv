@@ -76,6 +76,7 @@ module onager_dte_tb;
 
   // the fabric clock starts out of phase with the core clock
   initial begin
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period));
     hclk = 0;
     #0.3;
     forever begin

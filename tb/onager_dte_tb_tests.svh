@@ -1575,6 +1575,7 @@
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period));
     sequences = new(seed);
     gather_random.reseed(seed + 101);
     descriptor_random.reseed(seed + 202);
@@ -1620,7 +1621,7 @@
     fork
       watchdog();
     join_none
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
 
     case (test_name)
       "workload": sequences.test_workload();
