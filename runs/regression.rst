@@ -16,7 +16,8 @@ from the seed line, so the regression runs them once.
 Results
 -------
 
-``make regression`` at commit 0e5041c, twelve runs at a time, 382 s:
+``make regression`` at commit 3f2c123, twelve runs at a time, 285 s (382 s
+at commit 0e5041c, with the same counts):
 
 ==============  =====  ======  ========  ============  =============
 Run             Seeds  Passed  Messages  Packet lines  AHB accesses
@@ -34,13 +35,26 @@ range           1      1       19        478           35
 
 ::
 
-    REGRESSION PASS: 5004 of 5004 runs passed in 381 s
+    REGRESSION PASS: 5004 of 5004 runs passed in 284 s
 
 The link between the domains is specified for ``core_clk`` down to 667 MHz
-(Onager-DTE architecture, Link between the domains). The five seeded runs
-were repeated at core periods of 1.0, 1.2 and 1.5 ns with seeds 1 to 200
-(``make regression REGRESSION_PLUSARGS=+period_ns=P REGRESSION_SEEDS=1-200``
-with those five runs named) at the same commit, and all 3,000 passed.
+and ``hclk`` down to 450 MHz (Onager-DTE architecture, Link between the
+domains). At the same commit the five seeded runs were repeated for seeds 1
+to 200 at three pairs of periods, each with ``make regression
+REGRESSION_PLUSARGS="+period_ns=C +fabric_period_ns=F"``:
+
+==========  ==========  =====  ======
+Core (ns)   hclk (ns)   Runs   Passed
+==========  ==========  =====  ======
+1.5         2.0         1,000  1,000
+0.888       2.22        1,000  1,000
+1.5         2.22        1,000  1,000
+==========  ==========  =====  ======
+
+At commit 0e5041c, before the testbench took the fabric period as a setting,
+core periods of 1.0, 1.2 and 1.5 ns passed 3,000 runs the same way. Zero-delay
+simulation resolves every synchronizer in a fixed cycle, so these runs check
+the link's counts and order, not its margin against a late synchronizer.
 
 ``make regression-case`` plants the DR-5 fault (Onager-DTE design review,
 Planted faults) in a copy of the sources and runs ``test=table`` for seeds 1
@@ -53,8 +67,6 @@ written in two halves, and the case passes only then::
 Not covered
 -----------
 
-The fabric clock stays at 2.0 ns in every run, because the testbench has no
-setting for it, so the lower bound of 450 MHz for ``hclk`` is not exercised.
 The regression runs the RTL only, and no netlist. Before the project's own
 script existed, the same five runs and the four directed ones were also run
 for seeds 1 to 1,000 in the sign-off command's Verilator build of the
