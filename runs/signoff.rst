@@ -358,6 +358,31 @@ the same commit passed. The shift IR run (25.9 mW, 0.462% on VDD and
 the scan chain order and the limits, passed, and the whole target took 82
 minutes.
 
+Run 14: release run after the testbench regression
+--------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit ddb5ed0, in a fresh
+clone with an empty build folder, eight jobs, beside a run of CI on the same
+machine, which passed. Since run 13 the testbench takes the fabric clock
+period as a setting, with the default of 2.0 ns, and the seed regression
+(``runs/regression.rst``) was added. The layout came out as the DEF of runs
+10 to 13, byte for byte, and every recorded figure came within 2% of
+``runs/signoff.csv``::
+
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.754%)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       14 of 14 items passed, 370 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Lock was again not applicable in the clone, and ``signoff lock`` in the
+project's checkout passed. The shift IR run (25.9 mW, 0.462% on VDD and
+0.519% on VSS), the project's own checks and the hand-off views passed, and
+the whole target took 79 minutes.
+
 Shift IR workload
 -----------------
 
