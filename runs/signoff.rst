@@ -14,7 +14,8 @@ e44258d, which run 9 rebuilt in a clean clone at commit f9d45c2. Run 10
 judged the layout with the SRAM clocks ahead of their groups, built at
 commit e41536b, which run 11 rebuilt in a clean clone at commit f312868.
 Run 12 rebuilt it again at commit 0bd9384 on a replaced machine, and
-run 13 in a clean clone at commit 1f8a386, with the planted faults.
+run 13 in a clean clone at commit 1f8a386, with the planted faults, and
+run 14 in a clean clone at commit ddb5ed0.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
