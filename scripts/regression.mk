@@ -8,6 +8,11 @@ REGRESSION_SEEDS ?= 1-1000
 REGRESSION_TESTS ?= random backpressure table core_reset fabric_reset \
   bank_conflict:1 conversion:1 latency:1 range:1
 REGRESSION_PLUSARGS ?=
+
+# With REGRESSION_LATE_SYNC=1 the synchronizers take each change one cycle
+# late at random (tb/sync_2ff_late.sv, +sync_late_percent=N, 50 by default).
+REGRESSION_LATE_SYNC ?= 0
+REGRESSION_SOURCES = $(if $(filter 1,$(REGRESSION_LATE_SYNC)),$(patsubst rtl/sync_2ff.sv,tb/sync_2ff_late.sv,$(RTL_FILES)),$(RTL_FILES))
 REGRESSION_OUT ?= $(REGRESSION_DIR)/runs
 BENCH_SIM_CACHE := $(REGRESSION_DIR)/cache
 TB_FILES := tb/onager_dte_tb_pkg.sv tb/onager_dte_tb.sv
@@ -23,9 +28,11 @@ regression:
 	$(check_bench_simulator)
 	rm -rf $(REGRESSION_OUT)
 	mkdir -p $(REGRESSION_OUT)
-	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(TB_FILES) > $(REGRESSION_DIR)/bench.f
+	@test $(REGRESSION_LATE_SYNC) = 0 || printf '%s\n' $(REGRESSION_SOURCES) | grep -qx tb/sync_2ff_late.sv \
+	  || { echo "no rtl/sync_2ff.sv in design.json to replace"; exit 1; }
+	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(REGRESSION_SOURCES) $(TB_FILES) > $(REGRESSION_OUT)/bench.f
 	$(REGRESSION) --seeds $(REGRESSION_SEEDS) --out $(REGRESSION_OUT) \
-	  --command "$(BENCH_SIMULATE) -Itb -f $(REGRESSION_DIR)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
+	  --command "$(BENCH_SIMULATE) -Itb -f $(REGRESSION_OUT)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
 	  $(REGRESSION_TESTS)
 
 # A copy of the sources with the planted fault of DR-5 (a table entry written
