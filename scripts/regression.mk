@@ -21,7 +21,7 @@ REGRESSION = python3 scripts/regression.py --jobs $(REGRESSION_JOBS)
 check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
 	|| { echo "BENCH_SIMULATE is not set in tools/tools.mk"; exit 1; }
 
-.PHONY: regression regression-case
+.PHONY: regression regression-case regression-late-case
 
 regression:
 	$(check_sources)
@@ -52,3 +52,13 @@ regression-case:
 	! $(REGRESSION) --seeds 1-4 --out $(REGRESSION_CASE_DIR)/runs \
 	  --command "$(BENCH_SIMULATE) -I$(REGRESSION_CASE_DIR)/sources/tb -f $(REGRESSION_CASE_DIR)/bench.f --top onager_dte_tb" table
 	grep -c '^FAIL table seed [1-4]: BENCH FAIL' $(REGRESSION_CASE_DIR)/runs/summary.txt | grep -qx 4
+
+# Synchronizers that may take a change late again and again skew the two
+# sides of the link by more than the one cycle that the link allows for, and
+# the reset runs must then fail.
+regression-late-case:
+	$(MAKE) regression REGRESSION_LATE_SYNC=1 REGRESSION_OUT=$(REGRESSION_DIR)/late_case \
+	  REGRESSION_SEEDS=1-100 REGRESSION_TESTS=core_reset REGRESSION_PLUSARGS=+sync_late_again; \
+	  test $$? -ne 0
+	grep '^FAIL core_reset seed' $(REGRESSION_DIR)/late_case/summary.txt
+	grep '^REGRESSION FAIL' $(REGRESSION_DIR)/late_case/summary.txt
