@@ -192,4 +192,4 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
      - ``fabric_reset``
      - an ERROR response with both domains out of reset
 
-The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Three weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. The two quiet cycles of the DR-15 link cannot be planted usefully, because in zero-delay simulation both synchronizers settle in the same cycle and the skew that the rule guards against never occurs. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
+The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Three weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. The two quiet cycles of the DR-15 link have no planted fault. In zero-delay simulation both synchronizers settle in the same cycle, and even the regression's synchronizer model, which takes changes a cycle late at random, found no run that fails when the core side acts in the first quiet cycle (Onager-DTE run records, Testbench regression). DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.

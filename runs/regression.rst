@@ -64,6 +64,38 @@ written in two halves, and the case passes only then::
     FAIL table seed 1: BENCH FAIL table entry 10 low word read 01460010, expected 00390000 (at 177.800 ns)
     REGRESSION FAIL: 0 of 4 runs passed in 1 s
 
+Late synchronizers
+------------------
+
+In zero-delay simulation every synchronizer passes a change in exactly two
+cycles, so the two sides of the link never see each other's changes with the
+cycle of skew that the link allows for (DR-15). With
+``REGRESSION_LATE_SYNC=1`` the testbench is built with
+``tb/sync_2ff_late.sv`` in place of the RTL synchronizer. It takes each
+change at its first stage one cycle late at random (half of them by
+default), as a first stage that goes metastable and settles to the old value
+would, and at the next edge for certain. Each instance prints how many
+changes it delayed.
+
+``make regression REGRESSION_LATE_SYNC=1`` at commit a9228e1, 476 s: all
+5,004 runs passed, with the same run counts as above and 1,465,276 of
+2,966,784 synchronizer changes taken a cycle late.
+
+``make regression-late-case`` lifts the one-cycle bound with
+``+sync_late_again``, so that a change can be held for several cycles, which
+no real synchronizer does. 37 of 100 ``core_reset`` runs then failed (22 on
+a table word read back as zero, 14 on an ERROR response with both domains
+out of reset, one on ``dsc_ready`` high with ``CTRL.ENABLE`` clear), and the
+case passes only then. The testbench therefore sees a link whose skew
+exceeds what the link allows for.
+
+A copy of the RTL in which the core side acts on a request in its first
+cycle, without the second quiet cycle of DR-15, passed ``random``,
+``table``, ``core_reset`` and ``fabric_reset`` for seeds 1 to 200, both with
+the RTL synchronizer and with the late one (800 runs each, made by hand on
+the RTL of commit 3f2c123). No run of the testbench fails without that cycle, so it is
+kept on the reasoning of Onager-DTE design review, DR-15, alone.
+
 Not covered
 -----------
 
