@@ -13,6 +13,12 @@ REGRESSION_PLUSARGS ?=
 # late at random (tb/sync_2ff_late.sv, +sync_late_percent=N, 50 by default).
 REGRESSION_LATE_SYNC ?= 0
 REGRESSION_SOURCES = $(if $(filter 1,$(REGRESSION_LATE_SYNC)),$(patsubst rtl/sync_2ff.sv,tb/sync_2ff_late.sv,$(RTL_FILES)),$(RTL_FILES))
+
+# With REGRESSION_NETLIST=FILE the testbench runs that netlist with the kit's
+# cell models, from an unknown state, in place of the RTL.
+REGRESSION_NETLIST ?=
+REGRESSION_INPUTS = $(if $(REGRESSION_NETLIST),$$(cat $(CELL_MODEL_LIST)) $(SRAM_MODELS) $(REGRESSION_NETLIST),$(KIT_MODELS) $(SRAM_MODELS) $(REGRESSION_SOURCES))
+REGRESSION_OPTIONS = $(if $(REGRESSION_NETLIST),$(BENCH_NETLIST_OPTIONS))
 REGRESSION_OUT ?= $(REGRESSION_DIR)/runs
 BENCH_SIM_CACHE := $(REGRESSION_DIR)/cache
 TB_FILES := tb/onager_dte_tb_pkg.sv tb/onager_dte_tb.sv
@@ -23,16 +29,19 @@ check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
 
 .PHONY: regression regression-case regression-late-case
 
-regression:
+regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	$(check_sources)
 	$(check_bench_simulator)
+	@test -z "$(REGRESSION_NETLIST)" -o -f "$(REGRESSION_NETLIST)" || { echo "no netlist $(REGRESSION_NETLIST)"; exit 1; }
+	@test -z "$(REGRESSION_NETLIST)" -o $(REGRESSION_LATE_SYNC) = 0 \
+	  || { echo "the late synchronizer model replaces RTL only"; exit 1; }
 	rm -rf $(REGRESSION_OUT)
 	mkdir -p $(REGRESSION_OUT)
 	@test $(REGRESSION_LATE_SYNC) = 0 || printf '%s\n' $(REGRESSION_SOURCES) | grep -qx tb/sync_2ff_late.sv \
 	  || { echo "no rtl/sync_2ff.sv in design.json to replace"; exit 1; }
-	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(REGRESSION_SOURCES) $(TB_FILES) > $(REGRESSION_OUT)/bench.f
+	printf '%s\n' $(REGRESSION_INPUTS) $(TB_FILES) > $(REGRESSION_OUT)/bench.f
 	$(REGRESSION) --seeds $(REGRESSION_SEEDS) --out $(REGRESSION_OUT) \
-	  --command "$(BENCH_SIMULATE) -Itb -f $(REGRESSION_OUT)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
+	  --command "$(BENCH_SIMULATE) $(REGRESSION_OPTIONS) -Itb -f $(REGRESSION_OUT)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
 	  $(REGRESSION_TESTS)
 
 # A copy of the sources with the planted fault of DR-5 (a table entry written
