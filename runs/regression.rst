@@ -96,11 +96,27 @@ the RTL synchronizer and with the late one (800 runs each, made by hand on
 the RTL of commit 3f2c123). No run of the testbench fails without that cycle, so it is
 kept on the reasoning of Onager-DTE design review, DR-15, alone.
 
+Routed netlist
+--------------
+
+With ``REGRESSION_NETLIST`` the testbench runs a netlist with the kit's cell
+models in four states, from an unknown start, in place of the RTL. ``make
+regression REGRESSION_NETLIST=build/pnr/final.v REGRESSION_SEEDS=1-200`` at
+commit 3601da8, on the routed netlist of the layout of sign-off runs 10 to 14
+(the same DEF), with ``shift_power`` for seeds 1 to 20 and the directed runs
+and ``workload`` once, 460 s::
+
+    REGRESSION PASS: 1025 of 1025 runs passed in 459 s
+
+For every seed of the five seeded runs the netlist checked the same messages,
+packet lines and AHB accesses as the RTL, with the same longest access, and
+the workload run printed the same figure (32.000).
+
 Not covered
 -----------
 
-The regression runs the RTL only, and no netlist. Before the project's own
-script existed, the same five runs and the four directed ones were also run
-for seeds 1 to 1,000 in the sign-off command's Verilator build of the
-testbench, with no failure. That sweep was made by hand and is not repeated
-by make.
+The netlist runs used 200 seeds, not 1,000, and no late synchronizers, which
+replace an RTL module. Before the project's own script existed, the same
+five runs and the four directed ones were also run for seeds 1 to 1,000 in
+the sign-off command's Verilator build of the testbench, with no failure.
+That sweep was made by hand and is not repeated by make.
