@@ -27,7 +27,7 @@ REGRESSION = python3 scripts/regression.py --jobs $(REGRESSION_JOBS)
 check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
 	|| { echo "BENCH_SIMULATE is not set in tools/tools.mk"; exit 1; }
 
-.PHONY: regression regression-case regression-late-case
+.PHONY: regression regression-case regression-late-case regression-netlist-case
 
 regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	$(check_sources)
@@ -71,3 +71,17 @@ regression-late-case:
 	  test $$? -ne 0
 	grep '^FAIL core_reset seed' $(REGRESSION_DIR)/late_case/summary.txt
 	grep '^REGRESSION FAIL' $(REGRESSION_DIR)/late_case/summary.txt
+
+# The routed netlist with its first AND2x2 made an OR2x2, the input of
+# make equivalence-case, must fail the workload and random runs.
+REGRESSION_SWAP_DIR := $(REGRESSION_DIR)/swapped_gate
+
+regression-netlist-case:
+	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
+	rm -rf $(REGRESSION_SWAP_DIR)
+	mkdir -p $(REGRESSION_SWAP_DIR)
+	python3 tests/cases/swap_one_gate.py $(SIM_NETLIST) $(REGRESSION_SWAP_DIR)/swapped.v
+	$(MAKE) regression REGRESSION_NETLIST=$(REGRESSION_SWAP_DIR)/swapped.v REGRESSION_OUT=$(REGRESSION_SWAP_DIR)/runs \
+	  REGRESSION_TESTS="workload:1 random:1-2"; test $$? -ne 0
+	grep '^FAIL workload seed 1: BENCH FAIL' $(REGRESSION_SWAP_DIR)/runs/summary.txt
+	grep -c '^FAIL random seed [12]: BENCH FAIL' $(REGRESSION_SWAP_DIR)/runs/summary.txt | grep -qx 2
