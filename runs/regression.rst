@@ -112,6 +112,19 @@ For every seed of the five seeded runs the netlist checked the same messages,
 packet lines and AHB accesses as the RTL, with the same longest access, and
 the workload run printed the same figure (32.000).
 
+``make regression-netlist-case`` runs the routed netlist with its first
+``AND2x2`` made an ``OR2x2`` (``_46951_``, which decodes
+``u_output_staging.end_occupancy``), the same copy that ``make
+equivalence-case`` gives the equivalence job. The workload run and random
+runs 1 and 2 all failed, the workload on the last flag of its fifteenth
+packet line, and the case passes only then::
+
+    FAIL workload seed 1: BENCH FAIL message 0 packet line 15: got be ffffffff last 0 data ffff9851..., expected be ffffffff last 1 data ffff9851... (at 221.334 ns)
+    REGRESSION FAIL: 0 of 3 runs passed in 3 s
+
+The swapped gate is therefore a real difference, which the testbench finds
+in its first runs while the equivalence job ends without an answer.
+
 Not covered
 -----------
 
