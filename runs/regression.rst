@@ -9,9 +9,11 @@ its own packet lines, error counts and AHB reads against the testbench's
 model, and the RTL assertions (the 10-cycle packer bound among them) are
 active in every run.
 
-Only five runs draw from the seed. The bank conflict, conversion, latency
-and range runs are directed and gave the same log for seeds 1 and 2 apart
-from the seed line, so the regression runs them once.
+The bank conflict, conversion, latency and range runs are directed and gave
+the same log for seeds 1 and 2 apart from the seed line, so the regression
+runs them once. The workload and shift power runs, which give the power
+figures, are left out on the RTL, where the shift run changes nothing, and
+run on the netlist below.
 
 Results
 -------
