@@ -1128,6 +1128,31 @@
       write_register(ADDRESS_CTRL, 32'h1);
       wait_idle(6000);
 
+      // odd count, a read in flight, a reset of exactly three cycles
+      queue_traffic(12);
+      wait_core(150);
+      write_entry(109, 64'hA109_0009_B109_0009);
+      read_register(ADDRESS_TABLE + 12'd872, value);
+      make_parity(1);
+      in_flight_done = 0;
+      fork
+        begin
+          ahb_read(ADDRESS_TABLE + 12'd876, in_flight);
+          in_flight_done = 1;
+        end
+      join_none
+      fabric_tick();
+      fabric_tick();
+      core_reset_pulse(3, 6);
+      ahb_read(ADDRESS_MESSAGES, result);
+      wait_in_flight();
+      if (!in_flight.spans_reset) fail("the table read finished before the core reset");
+      if (!in_flight.error && in_flight.rdata !== 32'hA109_0009)
+        fail($sformatf("read in flight through a core reset returned %h", in_flight.rdata));
+      check_after_core_reset(119);
+      write_register(ADDRESS_CTRL, 32'h1);
+      wait_idle(6000);
+
       // odd count ending on a table high-word write, short reset: the core must not repeat it
       // after the holding register was cleared
       queue_traffic(10);
@@ -1176,11 +1201,12 @@
       staggered_reset(0, 6, 121);
     endtask
 
-    task automatic range_error_message(int entry);
+    // with entry_written set the message goes out without an AHB access
+    task automatic range_error_message(int entry, bit entry_written = 0);
       message_plan plan;
       logic [63:0] entries[$];
       entries.push_back(make_field(0, 4, 4, 0, 0, 10, 32));
-      write_entry(entry, entries[0]);
+      if (!entry_written) write_entry(entry, entries[0]);
       plan = fixed_message(entry, entries, 1, 0, 0, 4);
       send_plan_now(plan);
     endtask
@@ -1246,6 +1272,30 @@
       write_register(ADDRESS_STATUS, 32'h2);
       if (ahb_carried_out % 2 != 0) fail("bench: access count not even");
       range_error_message(9);
+      for (int c = 0; c < 6000 && irq !== 1'b1; c++) core_tick();
+      if (irq !== 1'b1) fail("irq did not rise after a range error");
+      wait_core(20);
+      queue_traffic(20);
+      fabric_reset_pulse(3);
+      ahb_write(ADDRESS_CTRL, 32'h1, result, 1);
+      wait_link();
+      read_register(ADDRESS_STATUS, value);
+      if (value[1] !== 1'b1) fail("RANGE_ERROR cleared across a fabric reset");
+      read_register(ADDRESS_CTRL, value);
+      if (value !== (result.error ? 32'h3 : 32'h1))
+        fail($sformatf("CTRL reads %h after a write in the first cycle after a fabric reset (%s)", value,
+                       result.error ? "ERROR" : "OKAY"));
+      write_register(ADDRESS_CTRL, 32'h3);
+
+      // odd count, the last access clears RANGE_ERROR, a range error sets it again, a three-cycle reset
+      range_error_message(115);
+      wait_idle(6000);
+      queue_traffic(4);
+      make_parity(0);
+      write_register(ADDRESS_STATUS, 32'h2);
+      if (ahb_carried_out % 2 != 1) fail("bench: access count not odd");
+      check_irq_follows(0, "RANGE_ERROR was cleared");
+      range_error_message(115, 1);
       for (int c = 0; c < 6000 && irq !== 1'b1; c++) core_tick();
       if (irq !== 1'b1) fail("irq did not rise after a range error");
       wait_core(20);
