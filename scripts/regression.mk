@@ -27,7 +27,7 @@ REGRESSION = python3 scripts/regression.py --jobs $(REGRESSION_JOBS)
 check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
 	|| { echo "BENCH_SIMULATE is not set in tools/tools.mk"; exit 1; }
 
-.PHONY: regression regression-case regression-late-case regression-netlist-case
+.PHONY: regression regression-case regression-late-case regression-quiet-case regression-netlist-case
 
 regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	$(check_sources)
@@ -71,6 +71,31 @@ regression-late-case:
 	  test $$? -ne 0
 	grep '^FAIL core_reset seed' $(REGRESSION_DIR)/late_case/summary.txt
 	grep '^REGRESSION FAIL' $(REGRESSION_DIR)/late_case/summary.txt
+
+# A side that acts in the first of its two quiet cycles (DR-15) must fail the
+# reset run named with its fault, with synchronizers that take changes a
+# cycle late at random. With the RTL synchronizer both faults pass, because
+# every change then crosses in exactly two cycles.
+REGRESSION_QUIET_DIR := $(REGRESSION_DIR)/quiet_case
+REGRESSION_QUIET_FAULTS := core_acts_in_first_quiet_cycle:fabric_reset fabric_acts_in_first_quiet_cycle:core_reset
+REGRESSION_QUIET_SOURCES = $(patsubst rtl/sync_2ff.sv,tb/sync_2ff_late.sv,$(RTL_FILES)) $(TB_FILES)
+
+regression-quiet-case:
+	$(check_sources)
+	$(check_bench_simulator)
+	@printf '%s\n' $(REGRESSION_QUIET_SOURCES) | grep -qx tb/sync_2ff_late.sv \
+	  || { echo "no rtl/sync_2ff.sv in design.json to replace"; exit 1; }
+	rm -rf $(REGRESSION_QUIET_DIR)
+	set -e; for pair in $(REGRESSION_QUIET_FAULTS); do \
+	  fault=$${pair%%:*}; test=$${pair##*:}; dir=$(REGRESSION_QUIET_DIR)/$$fault; \
+	  mkdir -p $$dir/sources; cp -r rtl tb $$dir/sources/; \
+	  patch -s -d $$dir/sources -p1 < tests/cases/link_faults/$$fault.patch; \
+	  printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(addprefix $$dir/sources/,$(REGRESSION_QUIET_SOURCES)) > $$dir/bench.f; \
+	  ! $(REGRESSION) --seeds 1-100 --out $$dir/runs \
+	    --command "$(BENCH_SIMULATE) -I$$dir/sources/tb -f $$dir/bench.f --top onager_dte_tb" $$test; \
+	  grep "^FAIL $$test seed [0-9]*: BENCH FAIL" $$dir/runs/summary.txt | head -3; \
+	  grep -q "^FAIL $$test seed [0-9]*: BENCH FAIL" $$dir/runs/summary.txt; \
+	done
 
 # The routed netlist with its first AND2x2 made an OR2x2, the input of
 # make equivalence-case, must fail the workload and random runs.
