@@ -273,8 +273,10 @@
       hresetn = 1;
       core_tick();
       core_rst_n = 1;
-      wait_link();
+
+      // counted from here, because the read that brings the link up sets both toggles
       ahb_carried_out = 0;
+      wait_link();
       write_register(ADDRESS_CTRL, {30'd0, ctrl});
     endtask
 
@@ -1103,6 +1105,32 @@
       write_register(ADDRESS_CTRL, 32'h1);
       wait_idle(6000);
 
+      // even count, a table write in flight, a long reset
+      queue_traffic(12);
+      wait_core(150);
+      write_entry(116, 64'hA116_0016_B116_0016);
+      write_entry(117, 64'h0117_0117_0117_0117);
+      write_register(ADDRESS_TABLE + 12'd936, 32'hB117_0017);
+      make_parity(0);
+      in_flight_done = 0;
+      fork
+        begin
+          ahb_write(ADDRESS_TABLE + 12'd940, 32'hA117_0017, in_flight);
+          in_flight_done = 1;
+        end
+      join_none
+      fabric_tick();
+      fabric_tick();
+      core_reset_pulse(20, 6);
+      ahb_read(ADDRESS_MESSAGES, result);
+      wait_in_flight();
+      if (!in_flight.spans_reset) fail("the table write finished before the core reset");
+      check_after_core_reset(118);
+      expect_entry(116, 64'hA116_0016_B116_0016);
+      expect_entry_either(117, 64'h0117_0117_0117_0117, 64'hA117_0017_B117_0017);
+      write_register(ADDRESS_CTRL, 32'h1);
+      wait_idle(6000);
+
       // even count, a read in flight, a reset of exactly three cycles
       queue_traffic(12);
       wait_core(150);
@@ -1262,6 +1290,34 @@
       if (value !== 32'h3) fail($sformatf("CTRL reads %h after a fabric reset and a write during it", value));
       expect_entry(111, 64'hA111_0011_B111_0011);
       expect_entry_either(112, 64'h0112_0112_0112_0112, 64'hA112_0012_B112_0012);
+      check_irq(1, "after the fabric reset");
+      if (messages_checked == messages_before) fail("no message finished across the fabric reset");
+
+      // even count, a table write in flight, a long reset, a read in the first cycle after it
+      queue_traffic(20);
+      write_entry(122, 64'hA122_0022_B122_0022);
+      write_entry(123, 64'hA123_0023_B123_0023);
+      write_entry(126, 64'h0126_0126_0126_0126);
+      write_register(ADDRESS_TABLE + 12'd1008, 32'hB126_0026);
+      make_parity(0);
+      messages_before = messages_checked;
+      in_flight_done = 0;
+      fork
+        begin
+          ahb_write(ADDRESS_TABLE + 12'd1012, 32'hA126_0026, in_flight);
+          in_flight_done = 1;
+        end
+      join_none
+      fabric_tick();
+      fabric_tick();
+      fabric_reset_pulse(10, 1);
+      ahb_read(ADDRESS_TABLE + 12'd984, result, 1);
+      wait_in_flight();
+      wait_link();
+      read_register(ADDRESS_CTRL, value);
+      if (value !== 32'h3) fail($sformatf("CTRL reads %h after a fabric reset and a write during it", value));
+      expect_entry(123, 64'hA123_0023_B123_0023);
+      expect_entry_either(126, 64'h0126_0126_0126_0126, 64'hA126_0026_B126_0026);
       check_irq(1, "after the fabric reset");
       if (messages_checked == messages_before) fail("no message finished across the fabric reset");
 
