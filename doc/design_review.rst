@@ -101,8 +101,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A core reset of three cycles ends before the AHB side sees the core's ready level low, or the AHB side clears its request toggle one ``hclk`` edge late. The core then sees a request against its own cleared toggle and repeats the last access, and a stray acknowledge can end a later read with stale data. After a fabric reset alone, the cleared request toggle can pass its synchronizer one cycle before the fabric's ready level falls.
      - serious
      - Each side sends a reset request and a reset acknowledge through synchronizers that are not reset. A side is up only when neither request is seen, holds its toggle at zero otherwise, and acts on a toggle change only after two consecutive cycles with no request from the other side (Onager-DTE architecture, Link between the domains).
-     - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset. ``+test=fabric_reset`` with the same structure.
-     - passes (bench, sign-off runs 1 to 7)
+     - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset. ``+test=fabric_reset`` with the same structure. ``make regression-quiet-case`` for each quiet cycle.
+     - passes (bench, sign-off runs 1 to 7, regression)
    * - DR-16
      - Sparse data arriving every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte in every cycle. A packer that writes its incomplete line only in a cycle without new bytes holds byte 0 for 32 cycles, beyond the 10-cycle bound.
      - serious
@@ -192,4 +192,6 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
      - ``fabric_reset``
      - an ERROR response with both domains out of reset
 
-The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Three weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. The two quiet cycles of the DR-15 link have no planted fault. In zero-delay simulation both synchronizers settle in the same cycle, and even the regression's synchronizer model, which takes changes a cycle late at random, found no run that fails when the core side acts in the first quiet cycle (Onager-DTE run records, Testbench regression). DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
+The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Two weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
+
+The two quiet cycles of the DR-15 link are planted outside the faults check, by ``make regression-quiet-case``, since a toggle can pass its synchronizer a cycle before the other side's reset request only with the regression's synchronizer model, which takes changes a cycle late at random. In zero-delay simulation both synchronizers settle in the same cycle and neither fault fails. With that model a core side that acts in its first quiet cycle fails ``fabric_reset`` and an AHB side that does fails ``core_reset``, each in some of 100 seeds (Onager-DTE run records, Testbench regression). The core-side fault passed every run until the reset runs gained their steps after an odd access count, because a reset after an even count clears toggles that are already zero.

@@ -585,4 +585,4 @@ Sign-off
 
 The level ``onager_dte`` is signed off in the modes func, shift and capture, at the ASAP7 SS, TT and FF corners, with hold at FF. The functional IR workload is the testbench run ``+test=workload`` (2-byte fields, byte-swapped and widened to 4 bytes, at full rate), with 3.5 mW on each 64x256 macro and 1.5 mW on each 256x32 macro. The shift IR workload is the run ``+test=shift_power`` (random patterns, four staggered clocks), in a second configuration that differs only in its power table, with 0.1 mW on each macro. On the final netlist that run shifts the chains, and it ends by leaving test mode, resetting and passing a short checked transfer. The workload run prints ``FIGURE packed_bytes_per_cycle``, and the locked goal requires at least 32.0.
 
-The project's own scripts cover what the sign-off command does not measure: core clock insertion and skew over all core-clock sinks, the SLVT share (at most 32% of logic cells), starting utilization and outline, pin edges, macro orientation and keep-outs, chain count, balance and group shares, the shift simulation through every chain with its four group edges, group edge spacing at every corner, and a four-state simulation in which no control output is unknown after reset. The 10-cycle latency to output staging is an RTL assertion. Outside sign-off, a regression runs the testbench's randomized runs on the RTL for 1,000 seeds each, again at the slowest clocks that the link between the domains allows (``+period_ns`` and ``+fabric_period_ns``), and with a synchronizer model that takes each change a cycle late at random. The faults found in review and the test or run that covers each are listed in Onager-DTE design review.
+The project's own scripts cover what the sign-off command does not measure: core clock insertion and skew over all core-clock sinks, the SLVT share (at most 32% of logic cells), starting utilization and outline, pin edges, macro orientation and keep-outs, chain count, balance and group shares, the shift simulation through every chain with its four group edges, group edge spacing at every corner, and a four-state simulation in which no control output is unknown after reset. The 10-cycle latency to output staging is an RTL assertion. Outside sign-off, a regression runs the testbench's randomized runs on the RTL for 1,000 seeds each, again at the slowest clocks that the link between the domains allows (``+period_ns`` and ``+fabric_period_ns``), and with a synchronizer model that takes each change a cycle late at random, with which a fault planted in either quiet cycle of the link must fail the reset runs. The faults found in review and the test or run that covers each are listed in Onager-DTE design review.

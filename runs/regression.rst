@@ -18,26 +18,30 @@ run on the netlist below.
 Results
 -------
 
-``make regression`` at commit 3f2c123, twelve runs at a time, 285 s (382 s
-at commit 0e5041c, with the same counts):
+``make regression`` at commit d368961, twelve runs at a time, 360 s:
 
 ==============  =====  ======  ========  ============  =============
 Run             Seeds  Passed  Messages  Packet lines  AHB accesses
 ==============  =====  ======  ========  ============  =============
-random          1,000  1,000   144,000   1,166,245     912,788
-backpressure    1,000  1,000   178,000   1,407,716     179,000
-table           1,000  1,000   26,000    1,308,563     150,110
-core_reset      1,000  1,000   71,901    384,255       12,000
-fabric_reset    1,000  1,000   54,000    278,948       12,000
-bank_conflict   1      1       56        608           13
-conversion      1      1       13        1,470         133
-latency         1      1       4         48            13
-range           1      1       19        478           35
+random          1,000  1,000   144,000   1,166,245     913,788
+backpressure    1,000  1,000   178,000   1,407,716     180,000
+table           1,000  1,000   26,000    1,308,563     151,110
+core_reset      1,000  1,000   104,357   557,623       12,000
+fabric_reset    1,000  1,000   100,000   516,435       12,000
+bank_conflict   1      1       56        608           14
+conversion      1      1       13        1,470         134
+latency         1      1       4         48            14
+range           1      1       19        478           36
 ==============  =====  ======  ========  ============  =============
 
 ::
 
-    REGRESSION PASS: 5004 of 5004 runs passed in 284 s
+    REGRESSION PASS: 5004 of 5004 runs passed in 360 s
+
+AHB accesses are those carried out since the run's last reset. Commit 3f2c123
+passed the same 5,004 runs in 285 s, with one access fewer in every run
+without a reset and fewer messages in the reset runs, which have since gained
+four steps (Quiet cycles of the link, below).
 
 The link between the domains is specified for ``core_clk`` down to 667 MHz
 and ``hclk`` down to 450 MHz (Onager-DTE architecture, Link between the
@@ -79,24 +83,64 @@ default), as a first stage that goes metastable and settles to the old value
 would, and at the next edge for certain. Each instance prints how many
 changes it delayed.
 
-``make regression REGRESSION_LATE_SYNC=1`` at commit a9228e1, 476 s: all
-5,004 runs passed, with the same run counts as above and 1,465,276 of
-2,966,784 synchronizer changes taken a cycle late.
+``make regression REGRESSION_LATE_SYNC=1`` at commit d368961, 429 s: all
+5,004 runs passed, with the same run counts as above and 1,529,940 of
+3,096,736 synchronizer changes taken a cycle late (at commit a9228e1, before
+the reset runs gained their steps after odd and even counts, 5,004 runs
+passed with 1,465,276 of 2,966,784 late).
 
 ``make regression-late-case`` lifts the one-cycle bound with
 ``+sync_late_again``, so that a change can be held for several cycles, which
-no real synchronizer does. 37 of 100 ``core_reset`` runs then failed (22 on
-a table word read back as zero, 14 on an ERROR response with both domains
-out of reset, one on ``dsc_ready`` high with ``CTRL.ENABLE`` clear), and the
-case passes only then. The testbench therefore sees a link whose skew
+no real synchronizer does. At commit a9228e1, 37 of 100 ``core_reset`` runs
+then failed (22 on a table word read back as zero, 14 on an ERROR response
+with both domains out of reset, one on ``dsc_ready`` high with
+``CTRL.ENABLE`` clear), and at commit d368961 44 of 100, and the case passes
+only when some fail. The testbench therefore sees a link whose skew
 exceeds what the link allows for.
 
-A copy of the RTL in which the core side acts on a request in its first
-cycle, without the second quiet cycle of DR-15, passed ``random``,
-``table``, ``core_reset`` and ``fabric_reset`` for seeds 1 to 200, both with
-the RTL synchronizer and with the late one (800 runs each, made by hand on
-the RTL of commit 3f2c123). No run of the testbench fails without that cycle, so it is
-kept on the reasoning of Onager-DTE design review, DR-15, alone.
+Quiet cycles of the link
+------------------------
+
+After an odd number of carried-out accesses both toggles of the link are
+set, and after an even number both are clear, so a reset changes a toggle
+that the other side can see only after an odd count (or with an access in
+flight, after an even one). The reset runs set up their three-cycle resets
+after even counts, and the testbench counted the read that brings the link
+up at the start of a run as none, so the first step of each reset run ran at
+the parity opposite to its label. A copy of the RTL in which the core side
+acts on a request in the first of its two quiet cycles (DR-15) therefore
+passed ``random``, ``table``, ``core_reset`` and ``fabric_reset`` for seeds
+1 to 200 with either synchronizer (800 runs each, made by hand on the RTL of
+commit 3f2c123).
+
+Commit af0fccb gives the read-in-flight step of ``core_reset`` and the
+clearing-write step of ``fabric_reset`` a twin after an odd count, and commit
+d368961 counts the first read and gives the first step of each run, which now
+runs at the odd count it names, a twin after an even count. ``make
+regression-quiet-case`` plants either fault in a copy of the RTL
+(``tests/cases/link_faults``) and runs the reset run named for it for seeds 1
+to 100 with late synchronizers. It passes only if some run fails with
+``BENCH FAIL``:
+
+==================================  ============  ======  =======================================
+Fault                               Run           Failed  First failing check
+==================================  ============  ======  =======================================
+core side acts in first quiet       fabric_reset  27      ``CTRL`` reads 2 after a write that was
+cycle                                                     answered with ERROR (27)
+AHB side acts in first quiet cycle  core_reset    45      read in flight returns the previous
+                                                          read's data (29), table entry 105
+                                                          written after its holding register
+                                                          was cleared (16)
+==================================  ============  ======  =======================================
+
+The core-side fault repeats the clearing write of ``STATUS`` as the fabric
+reset clears the request toggle, with the address of the ``CTRL`` write made
+in the first cycle after the reset, which the AHB side loads in that edge.
+With the RTL synchronizer both faults pass every run, because each change
+then crosses in exactly two cycles, so they cannot be planted faults of the
+sign-off command's testbench runs. The AHB-side fault had not been tried
+before these commits, and the earlier testbench already failed 21 of its 100
+runs, all on table entry 105.
 
 Routed netlist
 --------------
@@ -135,3 +179,7 @@ replace an RTL module. Before the project's own script existed, the same
 five runs and the four directed ones were also run for seeds 1 to 1,000 in
 the sign-off command's Verilator build of the testbench, with no failure.
 That sweep was made by hand and is not repeated by make.
+
+The clock-pair runs (commit 3f2c123) and the netlist runs (commit 3601da8)
+used the testbench from before the reset runs gained their four steps after
+odd and even counts, and were not repeated with it.
