@@ -120,7 +120,8 @@ runs at the odd count it names, a twin after an even count. ``make
 regression-quiet-case`` plants either fault in a copy of the RTL
 (``tests/cases/link_faults``) and runs the reset run named for it for seeds 1
 to 100 with late synchronizers. It passes only if some run fails with
-``BENCH FAIL``:
+``BENCH FAIL``, and on the testbench of commit 7767ca1 it failed, because
+the core-side fault passed all 100 runs:
 
 ==================================  ============  ======  =======================================
 Fault                               Run           Failed  First failing check

@@ -15,7 +15,8 @@ judged the layout with the SRAM clocks ahead of their groups, built at
 commit e41536b, which run 11 rebuilt in a clean clone at commit f312868.
 Run 12 rebuilt it again at commit 0bd9384 on a replaced machine, and
 run 13 in a clean clone at commit 1f8a386, with the planted faults, and
-run 14 in a clean clone at commit ddb5ed0.
+run 14 in a clean clone at commit ddb5ed0, and run 15 in a clean clone at
+commit 7d9a646, with the testbench's added reset steps.
 ``runs/signoff.csv`` holds the figures that the last run
 recorded.
 
@@ -383,6 +384,34 @@ Lock was again not applicable in the clone, and ``signoff lock`` in the
 project's checkout passed. The shift IR run (25.9 mW, 0.462% on VDD and
 0.519% on VSS), the project's own checks and the hand-off views passed, and
 the whole target took 79 minutes.
+
+Run 15: release run after the reset-race steps
+----------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit 7d9a646, in a fresh
+clone with an empty build folder, eight jobs, beside a run of CI and of the
+project's bad-input cases on the same machine. Since run 14 the reset runs
+of the testbench have four more steps, set up after odd and even access
+counts, and count the read that brings the link up (Onager-DTE run records,
+Testbench regression). The RTL and the layout flow are as before, and the
+DEF came out as that of runs 10 to 14, byte for byte (MD5 72181c08)::
+
+    PASS  bench        20 of 20 items passed, 165 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,019 of 1,019; branches 99.754%, 406 of 407)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       14 of 14 items passed, 397 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The planted fault of DR-4 is now caught by the even-count step that was
+added for the first step of ``core_reset``, which runs at an odd count since
+the first read is counted. The shift IR run (25.9 mW, 0.462% on VDD and
+0.519% on VSS), the project's own checks and the hand-off views passed, and
+the whole target took 86 minutes. ``make check-cases`` in the project's
+checkout failed on ``equivalence-case`` alone, as before, and passed
+``regression-quiet-case``.
 
 Shift IR workload
 -----------------
