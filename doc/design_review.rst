@@ -1,7 +1,7 @@
 Onager-DTE design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked from the hand-off targets and the plan alone. Each fault below was shown with a concrete case, and the plan was corrected as stated in Onager-DTE architecture. DR-14 to DR-16 were found in a second review of the corrected plan. Every fault is covered by the testbench run, sign-off check or project script named in its row. Each status gives the run that showed it. Sign-off run 1 is the first full sign-off of the layout of commit da45ac2 (Onager-DTE run records, Sign-off runs), and the project's checks ran on the same layout.
+The plan was reviewed before any design work by reviewers who had no part in it and who worked from the hand-off targets and the plan alone. Each fault below was shown with a concrete case, and the plan was corrected as stated in Onager-DTE architecture. DR-14 to DR-16 were found in a second review of the corrected plan. Every fault is covered by the testbench run, sign-off check or project script named in its row. Each status gives the run that showed it. Sign-off run 1 is the first full sign-off of the layout of commit da45ac2 (the run record Sign-off runs), and the project's checks ran on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - The tree aims the gather, descriptor and packet register columns at within 30 ps of the mean, as one set of sinks.
      - Sign-off clocks at SS, TT and FF. Clock insertion and skew script.
-     - passes: port registers within 17.4 ps of the mean at SS (clock report), sign-off clocks (run 1)
+     - passes: port registers within 12.7 ps of the mean at SS (``make clock-report`` on the layout of sign-off run 10), sign-off clocks (runs 1 to 15)
    * - DR-10
      - Only M6 can cross a staging macro east-west. With all output macros facing west, 1,024 read nets cross the east column on 70% of its M6 tracks, beside M6 power straps.
      - serious
@@ -194,4 +194,4 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
 
 The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. Two weaknesses remain. The packer faults of DR-2 and DR-16 are caught only by the RTL assertion, because the testbench's own 14-cycle check at the packet port sees complete lines alone and still reads 11 cycles at worst. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault.
 
-The two quiet cycles of the DR-15 link are planted outside the faults check, by ``make regression-quiet-case``, since a toggle can pass its synchronizer a cycle before the other side's reset request only with the regression's synchronizer model, which takes changes a cycle late at random. In zero-delay simulation both synchronizers settle in the same cycle and neither fault fails. With that model a core side that acts in its first quiet cycle fails ``fabric_reset`` and an AHB side that does fails ``core_reset``, each in some of 100 seeds (Onager-DTE run records, Testbench regression). The core-side fault passed every run until the reset runs gained their steps after an odd access count, because a reset after an even count clears toggles that are already zero.
+The two quiet cycles of the DR-15 link are planted outside the faults check, by ``make regression-quiet-case``, since a toggle can pass its synchronizer a cycle before the other side's reset request only with the regression's synchronizer model, which takes changes a cycle late at random. In zero-delay simulation both synchronizers settle in the same cycle and neither fault fails. With that model a core side that acts in its first quiet cycle fails ``fabric_reset`` and an AHB side that does fails ``core_reset``, each in some of 100 seeds (the run record Testbench regression). The core-side fault passed every run until the reset runs gained their steps after an odd access count, because a reset after an even count clears toggles that are already zero.

@@ -259,7 +259,7 @@ The lines of a message are held until its last element has been read, so any fie
 Rate and latency
 ----------------
 
-The engine packs 32 bytes in every cycle while all of the following hold: the elements of the current 64-byte source window that belong to at most four fields are enough to fill 32 output bytes, every field in play has a stride equal to its source size, the source lines have arrived, no more than one new field starts per cycle on average (the table is read once for each field of each repetition), and the packet port takes every line. Up to four fields can share one cycle, so short fields in a burst do not cost a cycle each, but a datatype made only of fields shorter than one line runs at one field per cycle. It reads at most one new source line per cycle, so a narrowing conversion runs at 32 source bytes per cycle, which is 16 output bytes per cycle for 2 to 1, 4 to 2 and 8 to 4, and 8 for 4 to 1 and 8 to 2. A field whose stride differs from its source size gives one element per cycle. A new message starts in the cycle after the last element of the previous one is issued, so back-to-back messages whose output is a whole number of lines leave no idle cycle on the packet port. A message that ends in a range error takes one more cycle, with or without bytes.
+The engine packs 32 bytes in every cycle while all of the following hold: the elements of the current 48-byte source window that belong to at most four fields are enough to fill 32 output bytes, every field in play has a stride equal to its source size, the source lines have arrived, no more than one new field starts per cycle on average (the table is read once for each field of each repetition), and the packet port takes every line. Up to four fields can share one cycle, so short fields in a burst do not cost a cycle each, but a datatype made only of fields shorter than one line runs at one field per cycle. It reads at most one new source line per cycle, so a narrowing conversion runs at 32 source bytes per cycle, which is 16 output bytes per cycle for 2 to 1, 4 to 2 and 8 to 4, and 8 for 4 to 1 and 8 to 2. A field whose stride differs from its source size gives one element per cycle. A new message starts in the cycle after the last element of the previous one is issued, so back-to-back messages whose output is a whole number of lines leave no idle cycle on the packet port. A message that ends in a range error takes one more cycle, with or without bytes.
 
 .. list-table:: Conversion rates with the sources in place and ``pkt_ready`` high
    :header-rows: 1
@@ -354,7 +354,7 @@ The slave answers a transfer with ``hreadyout`` low until the access has been ca
 Resets
 ------
 
-The two domains have their own resets, and either can be asserted alone at any time, with its clock running for at least three cycles. Assertion is asynchronous at the pin. The reset is sampled by a two-register synchronizer and registered again in each unit, so it reaches the registers behind the ports at the fourth rising edge of the domain's clock after assertion, and the clock must keep running until then. Release is synchronized, and the ports of the domain accept transfers again within 8 cycles of the domain's clock after ``core_rst_n`` or ``hresetn`` rises.
+The two domains have their own resets, and either can be asserted alone at any time, with its clock running for at least four rising edges. Assertion is asynchronous at the pin. The reset is sampled by a two-register synchronizer and registered again in each unit, so it reaches the registers behind the ports at the fourth rising edge of the domain's clock after assertion, and the clock must keep running until then. Release is synchronized, and the ports of the domain accept transfers again within 8 cycles of the domain's clock after ``core_rst_n`` or ``hresetn`` rises.
 
 At power-up both resets must be asserted together and held until each clock has made at least 16 rising edges. The link between the domains counts its settle time (12 core cycles, 5 ``hclk`` cycles) while its side is in reset, and the registers that echo the other side's reset request are not reset, so a shorter first reset can leave the link's request unknown, and with it ``dsc_ready``, in four-state simulation. The shorter resets of one domain alone apply once both domains have been through the power-up reset.
 
@@ -367,4 +367,4 @@ Each domain tells the other through a synchronizer that it is ready, and the lin
 Test mode
 ---------
 
-In functional operation ``test_mode`` and ``scan_en`` are low. With ``test_mode`` high and ``scan_en`` high, every register of shift group g shifts on ``scan_clk<g>``, the SRAMs are idle, and each chain runs from ``scan_in[c]`` to ``scan_out[c]``. With ``test_mode`` high and ``scan_en`` low, the block captures on its functional clocks. ``scan_en`` may change only while every clock is low. The chain order is given in the scan report of each layout.
+In functional operation ``test_mode`` and ``scan_en`` are low. With ``test_mode`` high and ``scan_en`` high, every register of shift group g shifts on ``scan_clk<g>``, the SRAMs are idle, and each chain runs from ``scan_in[c]`` to ``scan_out[c]``. With ``test_mode`` high and ``scan_en`` low, the block captures on its functional clocks. ``scan_en`` may change only while every clock is low. The chain order is delivered with the hand-off views (``onager_dte_scan_chains.json``).

@@ -5,7 +5,7 @@ Onager-DTE packs and converts datatypes for the send path of the NIC. It takes 3
 
 The block is implemented flat in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C). It holds about 50,000 standard cells and ten SRAM macros. The top module and the sign-off level are both named ``onager_dte``. Port-level behaviour, the descriptor formats and the registers are given in Onager-DTE interface and are not repeated here.
 
-Figures marked as estimates are the plan's. Where a run has measured a figure, the section gives the measured value and names its run, and the figures of the signed-off layout are collected in Onager-DTE run records, Sign-off runs.
+Figures marked as estimates are the plan's. Where a run has measured a figure, the section gives the measured value and names its run, and the figures of the signed-off layout are collected in the run record Sign-off runs.
 
 Units and pipeline
 ------------------
@@ -73,7 +73,7 @@ Every unit runs on the core clock except the AHB register block, which runs on t
      - 275
    * - Total
      -
-     - about 6,200
+     - about 6,500
      - about 45,000
      - 8,037, with the four reset synchronizer registers
 
@@ -268,7 +268,7 @@ The AHB side reaches the core side through one request and acknowledge handshake
 
 A side is up when it is out of reset, its own request is low and it sees no request from the other side. Outside that state it holds its toggle at zero and acts on nothing, and the AHB side answers every access with ERROR, including one it was already waiting on. A side acts on a toggle change (a new request on the core side, an acknowledge on the AHB side) only when the change has been seen in two consecutive cycles of its own clock with no request from the other side in either. A toggle and a level cross through separate synchronizers and can arrive one cycle apart, and this rule keeps a toggle that a reset cleared from being taken as a transfer.
 
-Each request is answered by an acknowledge that is an echo of the request itself and does not depend on the state of the answering side, so a request is acknowledged even while the other side is itself in reset, and the resets may be released in any order. The settle time (12 core cycles on the core side, 5 ``hclk`` cycles on the AHB side) keeps a side from taking an acknowledge that answered an earlier request of its own. It covers four cycles of the other clock and three of its own, so it holds for ``hclk`` of at least 450 MHz and ``core_clk`` of at least 667 MHz. A reset of either side alone, however short, keeps its request high until the other side has acknowledged it, so the other side always sees it and clears its toggle, and both toggles are zero when transfers resume.
+Each request is answered by an acknowledge that is an echo of the request itself and does not depend on the state of the answering side, so a request is acknowledged even while the other side is itself in reset, and the resets may be released in any order. The settle time (12 core cycles on the core side, 5 ``hclk`` cycles on the AHB side) keeps a side from taking an acknowledge that answered an earlier request of its own. With the cycle in which the request was low before it rose again, it covers four cycles of the other clock and three of its own, so it holds for ``hclk`` of at least 450 MHz and ``core_clk`` of at least 667 MHz. A reset of either side alone, however short, keeps its request high until the other side has acknowledged it, so the other side always sees it and clears its toggle, and both toggles are zero when transfers resume.
 
 An earlier form of this protocol used one ready level each way and a four-state link machine. One level cannot tell "ready" from "I have seen your reset", and a search of both clocks with late-resolving synchronizers found a deadlock (one side waiting for a low level while the other waits for a high one, when the resets are released at different times) and a repeated access (DR-17 in Onager-DTE design review).
 
@@ -355,14 +355,14 @@ Group edge spacing
 
 The NIC's test program shifts every block at once, and the tester supply cannot take every flop on one edge. The four groups therefore shift on edges at least 1.0 ns apart within each 5.0 ns period, including the gap from group 3 to group 0 of the next period. The NIC's test clock controller supplies one 200 MHz shift clock per group, with rising edges 1.25 ns apart, and stops them outside shift. The last gap is 5.0 - 3.75 = 1.25 ns, like the others.
 
-The block cannot make these edges itself. A delay line changes its delay by a factor of about 1.8 between FF and SS (BUFx2 in LVT, 11 ps against 19 ps at the same load). Offsets of 1.0 ns at FF become 1.8 ns at SS, which puts the fourth edge at 5.4 ns, 0.4 ns after the next period's first. The core clock's 0.889 ns grid does not serve either, because a gap of at least 1.0 ns takes two cycles and four such gaps take 7.1 ns.
+The block cannot make these edges itself. A delay line changes its delay by a factor of about 1.8 between FF and SS (BUFx2 in LVT, 11 ps against 19 ps at the same load). Offsets of 1.0 ns at FF become 1.8 ns at SS, which puts the fourth edge at 5.4 ns, 0.4 ns after the next period's first. The core clock's 0.888 ns grid does not serve either, because a gap of at least 1.0 ns takes two cycles and four such gaps take 7.1 ns.
 
 The block keeps the spacing by matching the four group trees, and by building the fabric-clock tree to the same insertion so that its registers fall inside group 0's window. The 1.25 ns spacing leaves 250 ps for the spread between the latest register of one group and the earliest of the next. With the trees matched within the 80 ps skew target the gap is at least 1.17 ns. A fabric tree of 90 ps beside core trees of 350 ps would have cut the group 3 to group 0 gap to 0.99 ns. The project's own script reads the earliest and latest arrival of each group at its registers, at every corner, and requires every gap to be at least 1.0 ns.
 
 Hold in shift
 ^^^^^^^^^^^^^
 
-The scan clocks carry 150 ps of uncertainty for hold as well as setup. At FF an SDFHx1 link has about 35 ps of clock-to-output and no logic, so with the capturing register's hold requirement every link misses hold by about 130 ps. Each link is padded on its scan-in branch alone, never on a net that also feeds logic. HB4xp67 delay cells are taken off the platform's don't-use list for this, in the kit's high-Vt flavour (the ``_SRAM`` cells), which no other stage may use. At FF and its own load this cell takes about 46 ps, against 37 ps in RVT, so a link with its 15 ps margin at the tree stage needs three cells where RVT needs four. The register estimates give 5,400 to 6,200 links, so the padding comes to about 16,000 to 19,000 cells and 1,600 to 1,900 um2 (0.10 um2 a cell). The cells switch on every shift edge, so the shift IR workload includes them.
+The scan clocks carry 150 ps of uncertainty for hold as well as setup. At FF an SDFHx1 link has about 35 ps of clock-to-output and no logic, so with the capturing register's hold requirement every link misses hold by about 130 ps. Each link is padded on its scan-in branch alone, never on a net that also feeds logic. HB4xp67 delay cells are taken off the platform's don't-use list for this, in the kit's high-Vt flavour (the ``_SRAM`` cells), which no other stage may use. At FF and its own load this cell takes about 46 ps, against 37 ps in RVT, so a link with its 15 ps margin at the tree stage needs three cells where RVT needs four. The register estimates give 5,400 to 6,500 links, so the padding comes to about 16,000 to 19,500 cells and 1,600 to 2,000 um2 (0.10 um2 a cell). The cells switch on every shift edge, so the shift IR workload includes them.
 
 Hold in shift is repaired in the shift mode with ``scan_en`` held high, right after the clock tree is built and before the first functional repair, because an SI pin is timed in func as well and the functional hold repair would otherwise pad the links with its own buffers first. Later passes top the padding up after each functional repair. The flow's timer passes a scan clock through a clock gate whose test enable is held high, as sign-off does, so the flow times shift with ``scan_en`` held high and pads the links of gated registers with the rest.
 
@@ -464,7 +464,7 @@ The shift hold padding adds about 1,600 to 1,900 um2 after scan insertion, which
    * - East
      - Output staging, a facing pair like the source block, then the packet queue and the packet register column at the east edge
 
-The crossbar is laid out by bit plane. Bit b of every window byte and bit b of every output byte form one 64-to-32 plane, so each plane needs only its own 64 window bits and the shared selects. The transposition back to byte order happens once, at the conversion lanes.
+The crossbar is laid out by bit plane. Bit b of every window byte and bit b of every output byte form one 48-to-32 plane, so each plane needs only its own 48 window bits and the shared selects. The transposition back to byte order happens once, at the conversion lanes.
 
 Macros keep at least 5 um of halo, and their pin edge faces logic or a channel. Placement keeps about 10 um clear in front of every macro pin edge for the pin escape. Signals route on M1 to M7, and M8 and M9 carry only power.
 

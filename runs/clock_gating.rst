@@ -32,8 +32,8 @@ No test can catch any of the three:
   copy of that test that feeds byte 30 alone, which is zero above the fill
   whenever the fill is 16;
 * the chip enable of output staging bank 3 left open while ``scan_en`` is
-  high, which only lets the macro read in shift, where the core is held in
-  reset and its write enable stays closed.
+  high, which only lets the macro read in shift, where its write enable
+  stays closed by ``scan_en``.
 
 A fault that zeroes the first 16 bytes of a half-full line, as the second
 survivor would in every byte, fails 10 of the 12 runs.

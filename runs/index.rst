@@ -51,7 +51,7 @@ i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
 run 18, setup -16.1 ps in run 19, hold 12.5 ps and two slew misses in run 20). d: with the platform's 25% capacity
 derate; the router's own model found no overflow (M6 over the staging columns).
 
-Runs 1 to 3 decided the macro stacking, runs 4 to 9 the order and margins of
+Runs 1 to 4 decided the macro stacking, runs 5 to 9 the order and margins of
 the scan hold padding, and run 7 the trunk rule. Netlist D is the frozen RTL
 of commit 3e26e83 (RTL freeze). Runs 10 to 13 were made by the flow as
 committed at 3e26e83, 0b67523, c9ebbfa and da45ac2, and repeat exactly: run
@@ -98,9 +98,9 @@ to the same 44,381 cells under other register names. Run 17 went through
 sign-off run 6, whose electrical check found two hold buffers over the slew
 limit, and run 18 is the same layout after the ECO stage repaired them.
 
-The records are M6 over the staging columns, Core and fabric clock trees,
-Scan link hold in shift, RTL freeze, Clock gating of the wide banks and
-Sign-off runs. Runs 1 to 11 did not go
+The records are Window size, M6 over the staging columns, Core and fabric
+clock trees, Scan link hold in shift, RTL freeze, Clock gating of the wide
+banks, ECO on the routed layout, Sign-off runs and Testbench regression. Runs 1 to 11 did not go
 through sign-off. Run 12 went through sign-off's slack and electrical checks,
 and run 13 through the full sign-off (Sign-off runs).
 

@@ -61,8 +61,7 @@ The flow routes with the router's own capacity model, which counts the pads as
 blockages and adds no uniform derate. A derate of 25% on M6 counts the pads
 twice over the macros, where no pin needs access. The platform derate still
 overflows at the east source column after the fix, so the figure that decides
-is detailed routing, which ends clean on all of these layouts from the third
-on.
+is detailed routing, which ends clean only on the last of these layouts.
 
 M6 use over each column
 -----------------------
@@ -83,3 +82,16 @@ Output staging, x = 251.0 um    246    1464   1026      16.8%     24.0%
 The east source column is over the 35% of the design review (DR-10). It routes,
 but it is the first place to look if the window grows or the placement of the
 read multiplexers changes.
+
+On the layout of sign-off runs 10 to 15 (layout run 20, the same DEF in each),
+the report reads as below. The east source column is the busiest, at 24.0% of
+its tracks and 34.3% of the clear ones, within the 35% of DR-10:
+
+=============================  ====  ======  =====  =========  ========
+Column (west edge)             Nets  Tracks  Clear  Of tracks  Of clear
+=============================  ====  ======  =====  =========  ========
+Source staging, x = 22.0 um     267    1464   1026      18.2%     26.0%
+Source staging, x = 73.0 um     352    1464   1026      24.0%     34.3%
+Output staging, x = 192.7 um    315    1464   1026      21.5%     30.7%
+Output staging, x = 244.1 um    211    1464   1026      14.4%     20.6%
+=============================  ====  ======  =====  =========  ========

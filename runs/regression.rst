@@ -161,8 +161,8 @@ the workload run printed the same figure (32.000).
 
 ``make regression-netlist-case`` runs the routed netlist with its first
 ``AND2x2`` made an ``OR2x2`` (``_46951_``, which decodes
-``u_output_staging.end_occupancy``), the same copy that ``make
-equivalence-case`` gives the equivalence job. The workload run and random
+``u_output_staging.end_occupancy``), the gate that ``make
+equivalence-case`` swaps in the placed netlist for the equivalence job. The workload run and random
 runs 1 and 2 all failed, the workload on the last flag of its fifteenth
 packet line, and the case passes only then::
 

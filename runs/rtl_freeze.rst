@@ -37,7 +37,7 @@ beside them.
 Item                                      Freeze at c67c4d0   Freeze at 3e26e83
 ========================================  ==================  ==================
 WINDOW_BYTES                              48                  48
-Synthesized cells (registers)             44,381 (8,037)      47,827 (8,037)
+Synthesized instances (registers)         44,381 (8,037)      47,827 (8,037)
 Cell area after the scan swap             6,952 um2           7,289 um2
 Macro area, ten macros                    13,151 um2          13,151 um2
 Core, width x height                      295.38 x 147.96 um  298.13 x 149.04 um
@@ -47,6 +47,7 @@ Die, width x height                       299.70 x 152.28 um  302.45 x 153.36 um
 Die area                                  45,638 um2          46,384 um2
 ========================================  ==================  ==================
 
-The die adds the 2.16 um core margin on each side. The locked limits do not
+The instances include the ten macros, which sign-off's cell count leaves out
+(44,371 and 47,817). The die adds the 2.16 um core margin on each side. The locked limits do not
 hold the outline yet, and the figures of the freeze at c67c4d0 are the ones
 to add to them.

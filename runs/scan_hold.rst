@@ -138,7 +138,7 @@ found func setup at -16.1 ps on the extracted routes, against +9.7 ps in run 18,
 the gather queue's count to the source staging macros and on a chain head,
 and repaired it to +5.0 ps with 333 cells. Sign-off read +2.5 ps on the same
 chain head. The count is still above the 20,000 planned, because the design
-has 8,037 registers, not the 5,400 to 6,200 estimated.
+has 8,037 registers, not the 5,400 to 6,500 estimated.
 
 The functional hold repair uses RVT and LVT buffers, 5,095 of them on the
 layout of run 19, some 1,650 of which sat on scan links and about 2,200 on

@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 Each run is the sign-off command on the layout that ``make finish`` builds,
-four to six jobs, on one machine. The layout of run 1 was built at commit
+four to eight jobs. The layout of run 1 was built at commit
 da45ac2; make rebuilt it at commit c3aabd4 into the same DEF, byte for byte,
 and run 2 judged that rebuild with the configuration of commit c3aabd4.
 Runs 3 and 4 judged the same DEF, rebuilt at commits 28c5060 and 1d4757f
@@ -392,7 +392,7 @@ Run 15: release run after the reset-race steps
 clone with an empty build folder, eight jobs, beside a run of CI and of the
 project's bad-input cases on the same machine. Since run 14 the reset runs
 of the testbench have four more steps, set up after odd and even access
-counts, and count the read that brings the link up (Onager-DTE run records,
+counts, and count the read that brings the link up (the run record
 Testbench regression). The RTL and the layout flow are as before, and the
 DEF came out as that of runs 10 to 14, byte for byte (MD5 72181c08)::
 
