@@ -45,7 +45,7 @@ four steps (Quiet cycles of the link, below).
 
 The link between the domains is specified for ``core_clk`` down to 667 MHz
 and ``hclk`` down to 450 MHz (Onager-DTE architecture, Link between the
-domains). At the same commit the five seeded runs were repeated for seeds 1
+domains). At commit 957fd8c the five seeded runs were repeated for seeds 1
 to 200 at three pairs of periods, each with ``make regression
 REGRESSION_PLUSARGS="+period_ns=C +fabric_period_ns=F"``:
 
@@ -57,7 +57,8 @@ Core (ns)   hclk (ns)   Runs   Passed
 1.5         2.22        1,000  1,000
 ==========  ==========  =====  ======
 
-At commit 0e5041c, before the testbench took the fabric period as a setting,
+The same 3,000 runs had passed at commit 3f2c123, before the reset runs
+gained their four steps. At commit 0e5041c, before the testbench took the fabric period as a setting,
 core periods of 1.0, 1.2 and 1.5 ns passed 3,000 runs the same way. Zero-delay
 simulation resolves every synchronizer in a fixed cycle, so these runs check
 the link's counts and order, not its margin against a late synchronizer.
@@ -149,11 +150,14 @@ Routed netlist
 With ``REGRESSION_NETLIST`` the testbench runs a netlist with the kit's cell
 models in four states, from an unknown start, in place of the RTL. ``make
 regression REGRESSION_NETLIST=build/pnr/final.v REGRESSION_SEEDS=1-200`` at
-commit 3601da8, on the routed netlist of the layout of sign-off runs 10 to 14
+commit 957fd8c, on the routed netlist of the layout of sign-off runs 10 to 15
 (the same DEF), with ``shift_power`` for seeds 1 to 20 and the directed runs
-and ``workload`` once, 460 s::
+and ``workload`` once, twelve runs at a time beside other work, 656 s::
 
-    REGRESSION PASS: 1025 of 1025 runs passed in 459 s
+    REGRESSION PASS: 1025 of 1025 runs passed in 656 s
+
+The same runs had passed at commit 3601da8, before the reset runs gained
+their four steps, in 459 s.
 
 For every seed of the five seeded runs the netlist checked the same messages,
 packet lines and AHB accesses as the RTL, with the same longest access, and
@@ -180,7 +184,3 @@ replace an RTL module. Before the project's own script existed, the same
 five runs and the four directed ones were also run for seeds 1 to 1,000 in
 the sign-off command's Verilator build of the testbench, with no failure.
 That sweep was made by hand and is not repeated by make.
-
-The clock-pair runs (commit 3f2c123) and the netlist runs (commit 3601da8)
-used the testbench from before the reset runs gained their four steps after
-odd and even counts, and were not repeated with it.
