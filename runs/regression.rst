@@ -45,7 +45,7 @@ four steps (Quiet cycles of the link, below).
 
 The link between the domains is specified for ``core_clk`` down to 667 MHz
 and ``hclk`` down to 450 MHz (Onager-DTE architecture, Link between the
-domains). At commit 957fd8c the five seeded runs were repeated for seeds 1
+domains). With the testbench of commit d368961 the five seeded runs were repeated for seeds 1
 to 200 at three pairs of periods, each with ``make regression
 REGRESSION_PLUSARGS="+period_ns=C +fabric_period_ns=F"``:
 
@@ -150,7 +150,7 @@ Routed netlist
 With ``REGRESSION_NETLIST`` the testbench runs a netlist with the kit's cell
 models in four states, from an unknown start, in place of the RTL. ``make
 regression REGRESSION_NETLIST=build/pnr/final.v REGRESSION_SEEDS=1-200`` at
-commit 957fd8c, on the routed netlist of the layout of sign-off runs 10 to 15
+with the testbench of commit d368961, on the routed netlist of the layout of sign-off runs 10 to 15
 (the same DEF), with ``shift_power`` for seeds 1 to 20 and the directed runs
 and ``workload`` once, twelve runs at a time beside other work, 656 s::
 
