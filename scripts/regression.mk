@@ -22,12 +22,20 @@ REGRESSION_OPTIONS = $(if $(REGRESSION_NETLIST),$(BENCH_NETLIST_OPTIONS))
 REGRESSION_OUT ?= $(REGRESSION_DIR)/runs
 BENCH_SIM_CACHE := $(REGRESSION_DIR)/cache
 TB_FILES := tb/onager_dte_tb_pkg.sv tb/onager_dte_tb.sv
+
+# With REGRESSION_SETTLE=1 the testbench runs under tb/onager_dte_settle_tb.sv,
+# which holds every rising reset request for one edge at the first stage of
+# the other side's synchronizer. It names RTL instances, so it runs on the RTL.
+REGRESSION_SETTLE ?= 0
+REGRESSION_TB_FILES = $(TB_FILES) $(if $(filter 1,$(REGRESSION_SETTLE)),tb/onager_dte_settle_tb.sv)
+REGRESSION_TOP = $(if $(filter 1,$(REGRESSION_SETTLE)),onager_dte_settle_tb,onager_dte_tb)
 REGRESSION = python3 scripts/regression.py --jobs $(REGRESSION_JOBS)
 
 check_bench_simulator = @test -n "$(strip $(BENCH_SIMULATE))" \
 	|| { echo "BENCH_SIMULATE is not set in tools/tools.mk"; exit 1; }
 
-.PHONY: regression regression-case regression-late-case regression-quiet-case regression-netlist-case
+.PHONY: regression regression-case regression-late-case regression-quiet-case regression-settle-case \
+  regression-netlist-case
 
 regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	$(check_sources)
@@ -35,13 +43,15 @@ regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	@test -z "$(REGRESSION_NETLIST)" -o -f "$(REGRESSION_NETLIST)" || { echo "no netlist $(REGRESSION_NETLIST)"; exit 1; }
 	@test -z "$(REGRESSION_NETLIST)" -o $(REGRESSION_LATE_SYNC) = 0 \
 	  || { echo "the late synchronizer model replaces RTL only"; exit 1; }
+	@test -z "$(REGRESSION_NETLIST)" -o $(REGRESSION_SETTLE) = 0 \
+	  || { echo "the late settle names RTL instances"; exit 1; }
 	rm -rf $(REGRESSION_OUT)
 	mkdir -p $(REGRESSION_OUT)
 	@test $(REGRESSION_LATE_SYNC) = 0 || printf '%s\n' $(REGRESSION_SOURCES) | grep -qx tb/sync_2ff_late.sv \
 	  || { echo "no rtl/sync_2ff.sv in design.json to replace"; exit 1; }
-	printf '%s\n' $(REGRESSION_INPUTS) $(TB_FILES) > $(REGRESSION_OUT)/bench.f
+	printf '%s\n' $(REGRESSION_INPUTS) $(REGRESSION_TB_FILES) > $(REGRESSION_OUT)/bench.f
 	$(REGRESSION) --seeds $(REGRESSION_SEEDS) --out $(REGRESSION_OUT) \
-	  --command "$(BENCH_SIMULATE) $(REGRESSION_OPTIONS) -Itb -f $(REGRESSION_OUT)/bench.f --top onager_dte_tb $(REGRESSION_PLUSARGS)" \
+	  --command "$(BENCH_SIMULATE) $(REGRESSION_OPTIONS) -Itb -f $(REGRESSION_OUT)/bench.f --top $(REGRESSION_TOP) $(REGRESSION_PLUSARGS)" \
 	  $(REGRESSION_TESTS)
 
 # A copy of the sources with the planted fault of DR-5 (a table entry written
@@ -95,6 +105,25 @@ regression-quiet-case:
 	    --command "$(BENCH_SIMULATE) -I$$dir/sources/tb -f $$dir/bench.f --top onager_dte_tb" $$test; \
 	  grep "^FAIL $$test seed [0-9]*: BENCH FAIL" $$dir/runs/summary.txt | head -3; \
 	  grep -q "^FAIL $$test seed [0-9]*: BENCH FAIL" $$dir/runs/summary.txt; \
+	done
+
+# The same faults with the RTL synchronizer and the late settle, at the seed
+# of the sign-off runs: each must fail its reset run, with no draw involved.
+REGRESSION_SETTLE_DIR := $(REGRESSION_DIR)/settle_case
+REGRESSION_SETTLE_SOURCES = $(RTL_FILES) $(TB_FILES) tb/onager_dte_settle_tb.sv
+
+regression-settle-case:
+	$(check_sources)
+	$(check_bench_simulator)
+	rm -rf $(REGRESSION_SETTLE_DIR)
+	set -e; for pair in $(REGRESSION_QUIET_FAULTS); do \
+	  fault=$${pair%%:*}; test=$${pair##*:}; dir=$(REGRESSION_SETTLE_DIR)/$$fault; \
+	  mkdir -p $$dir/sources; cp -r rtl tb $$dir/sources/; \
+	  patch -s -d $$dir/sources -p1 < tests/cases/link_faults/$$fault.patch; \
+	  printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(addprefix $$dir/sources/,$(REGRESSION_SETTLE_SOURCES)) > $$dir/bench.f; \
+	  ! $(REGRESSION) --seeds 1 --out $$dir/runs \
+	    --command "$(BENCH_SIMULATE) -I$$dir/sources/tb -f $$dir/bench.f --top onager_dte_settle_tb" $$test; \
+	  grep "^FAIL $$test seed 1: BENCH FAIL" $$dir/runs/summary.txt; \
 	done
 
 # The routed netlist with its first AND2x2 made an OR2x2, the input of
