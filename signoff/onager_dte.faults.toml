@@ -67,3 +67,15 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/cases/faults/link_acknowledge_needs_own_request.patch"
 fails = "bench:run/test=fabric_reset"
+
+# dr-15 core side acts in its first quiet cycle, with the late settle
+[[fault]]
+patch = "tests/cases/link_faults/core_acts_in_first_quiet_cycle.patch"
+command = "make regression REGRESSION_SETTLE=1 REGRESSION_TESTS=fabric_reset:1 REGRESSION_JOBS=1"
+says = "FAIL fabric_reset seed 1: BENCH FAIL"
+
+# dr-15 AHB side acts in its first quiet cycle, with the late settle
+[[fault]]
+patch = "tests/cases/link_faults/fabric_acts_in_first_quiet_cycle.patch"
+command = "make regression REGRESSION_SETTLE=1 REGRESSION_TESTS=core_reset:1 REGRESSION_JOBS=1"
+says = "FAIL core_reset seed 1: BENCH FAIL"
