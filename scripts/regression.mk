@@ -45,6 +45,8 @@ regression: $(if $(REGRESSION_NETLIST),$(CELL_MODEL_LIST))
 	  || { echo "the late synchronizer model replaces RTL only"; exit 1; }
 	@test -z "$(REGRESSION_NETLIST)" -o $(REGRESSION_SETTLE) = 0 \
 	  || { echo "the late settle names RTL instances"; exit 1; }
+	@test $(REGRESSION_LATE_SYNC) = 0 -o $(REGRESSION_SETTLE) = 0 \
+	  || { echo "the late settle on the late synchronizer model can take a change two cycles late"; exit 1; }
 	rm -rf $(REGRESSION_OUT)
 	mkdir -p $(REGRESSION_OUT)
 	@test $(REGRESSION_LATE_SYNC) = 0 || printf '%s\n' $(REGRESSION_SOURCES) | grep -qx tb/sync_2ff_late.sv \
