@@ -47,7 +47,7 @@ bump-sources: $(PNR_DIR)/floorplan.odb
 # which must be refused for its own fault
 CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
   reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case \
-  regression-case regression-late-case regression-quiet-case regression-netlist-case
+  regression-case regression-late-case regression-quiet-case regression-settle-case regression-netlist-case
 
 check-cases:
 	failed=""; \
