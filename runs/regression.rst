@@ -144,6 +144,54 @@ sign-off command's testbench runs. The AHB-side fault had not been tried
 before these commits, and the earlier testbench already failed 21 of its 100
 runs, all on table entry 105.
 
+Late settle of the reset requests
+---------------------------------
+
+With ``REGRESSION_SETTLE=1`` the testbench runs under
+``tb/onager_dte_settle_tb.sv`` with the RTL synchronizer. When a reset
+request rises, the first stage of the synchronizer that receives it is forced
+to its old value through the next rising edge of its clock and released at the
+falling edge after it, so the request is taken exactly one cycle late while
+the toggle that the same reset clears crosses on time. Nothing is injected
+before the link is up after the power-up reset, because the registers start
+unknown in four states and as zeros in two. A reset run of seed 1 then holds
+11 requests late, at the same edges in the four-state simulator and in
+Verilator, which sign-off uses. The sign-off testbench itself may not reach
+inside the design, so the faults check runs this through make.
+
+At commit e277d5f the reset runs passed under the late settle for seeds 1 to
+100 (200 of 200 in 19 s). ``make regression-settle-case`` plants each
+quiet-cycle fault in a copy of the sources and runs its reset run at seed 1,
+and both failed with the lines that the faults check later printed::
+
+    FAIL fabric_reset seed 1: BENCH FAIL CTRL read 00000002, expected 3 (at 1593.800 ns)
+    FAIL core_reset seed 1: BENCH FAIL read in flight through a core reset returned 0d7e0100 (at 1893.800 ns)
+
+Verilator, built by hand as sign-off builds the testbench, printed the same two
+lines. With the force and release lines taken out of a local copy, both runs
+passed, as the faults pass the sign-off testbench in Verilator. Under the late
+settle every seed fails, where the late model catches each fault in some seeds:
+
+===================================  ============  ===================  ===================
+Fault                                Run           Late model, failed   Late settle, failed
+===================================  ============  ===================  ===================
+core side acts in first quiet cycle  fabric_reset  27 of 100            100 of 100
+AHB side acts in first quiet cycle   core_reset    45 of 100            100 of 100
+===================================  ============  ===================  ===================
+
+Each run of the last column failed on the check named above. The late model
+figures are those of ``make regression-quiet-case``, repeated at commit
+dcb9139 with the same counts.
+
+The late settle is not combined with the late model. The force holds the
+first stage past the model's own bound of one late cycle, so a request
+reached the first stage up to 4.5 ns after it rose, two ``hclk`` cycles late,
+and 29 of 200 reset runs failed on the unchanged RTL. ``make regression``
+refuses the pair since commit a90b134. Each alone passed 200 of 200 reset runs
+(seeds 1 to 100) on the same sources. Only the reset requests are held late,
+and only as they rise, because the quiet cycles guard against a toggle that
+arrives ahead of the request, never behind it.
+
 Routed netlist
 --------------
 
