@@ -413,6 +413,39 @@ the whole target took 86 minutes. ``make check-cases`` in the project's
 checkout failed on ``equivalence-case`` alone, as before, and passed
 ``regression-quiet-case``.
 
+Run 16: release run with the quiet-cycle faults
+-----------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit 46440ec, in a fresh
+clone with an empty build folder, eight jobs, beside a run of CI and of the
+project's bad-input cases on the same machine. Since run 15 the faults check
+has two more entries, the quiet cycles of DR-15, which it runs through
+``make regression REGRESSION_SETTLE=1`` because the sign-off testbench may
+not reach inside the design (the run record Testbench regression, Late settle
+of the reset requests). The RTL, the sign-off testbench and the layout flow
+are as before, and the DEF came out as that of runs 10 to 15, byte for byte
+(MD5 72181c08)::
+
+    PASS  bench        20 of 20 items passed, 140 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,019 of 1,019; branches 99.754%, 406 of 407)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       16 of 16 items passed, 340 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The two new items read::
+
+    fabric_acts_in_first_quiet_cycle the command exited with 2 and printed 'FAIL core_reset seed 1: BENCH FAIL'
+    core_acts_in_first_quiet_cycle the command exited with 2 and printed 'FAIL fabric_reset seed 1: BENCH FAIL'
+
+The shift IR run (25.9 mW, 0.462% on VDD and 0.519% on VSS), the project's
+own checks and the hand-off views passed, and the whole target took 70
+minutes. ``make check-cases`` in the project's checkout, at the same commit,
+failed on ``equivalence-case`` alone, as before, and passed
+``regression-settle-case`` and ``regression-quiet-case``.
+
 Shift IR workload
 -----------------
 
