@@ -124,16 +124,16 @@ to 100 with late synchronizers. It passes only if some run fails with
 ``BENCH FAIL``, and on the testbench of commit 7767ca1 it failed, because
 the core-side fault passed all 100 runs:
 
-==================================  ============  ======  =======================================
-Fault                               Run           Failed  First failing check
-==================================  ============  ======  =======================================
-core side acts in first quiet       fabric_reset  27      ``CTRL`` reads 2 after a write that was
-cycle                                                     answered with ERROR (27)
-AHB side acts in first quiet cycle  core_reset    45      read in flight returns the previous
-                                                          read's data (29), table entry 105
-                                                          written after its holding register
-                                                          was cleared (16)
-==================================  ============  ======  =======================================
+===================================  ============  ======  =======================================
+Fault                                Run           Failed  First failing check
+===================================  ============  ======  =======================================
+core side acts in first quiet cycle  fabric_reset  27      ``CTRL`` reads 2 after a write that was
+                                                           answered with ERROR (27)
+AHB side acts in first quiet cycle   core_reset    45      read in flight returns the previous
+                                                           read's data (29), table entry 105
+                                                           written after its holding register
+                                                           was cleared (16)
+===================================  ============  ======  =======================================
 
 The core-side fault repeats the clearing write of ``STATUS`` as the fabric
 reset clears the request toggle, with the address of the ``CTRL`` write made
@@ -182,6 +182,11 @@ AHB side acts in first quiet cycle   core_reset    45 of 100            100 of 1
 Each run of the last column failed on the check named above. The late model
 figures are those of ``make regression-quiet-case``, repeated at commit
 dcb9139 with the same counts.
+
+At commit 8309b20 the whole regression under the late settle, 5,004 runs of
+the RTL with the seeds of the first section, passed in 397 s at 12 jobs::
+
+    REGRESSION PASS: 5004 of 5004 runs passed in 397 s
 
 The late settle is not combined with the late model. The force holds the
 first stage past the model's own bound of one late cycle, so a request
