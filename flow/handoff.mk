@@ -1,12 +1,13 @@
 # hand-off views
 # Every view comes from the routed layout of the finish stage. Timing views
-# are in func mode, one corner a session.
+# are written one corner a session, in func mode and in shift mode.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func capture shift
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_LIMITS := $(HANDOFF_DIR)/$(TOP).limits.toml
@@ -17,8 +18,9 @@ LIBERTY_CHECK = $(PYTHON) scripts/check_liberty.py --rtl $(TOP_RTL) --top $(TOP)
 
 .PHONY: handoff handoff-case vt-share vt-share-case
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_LIMITS) $(HANDOFF_CHAINS)
+handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_LIMITS) $(HANDOFF_CHAINS)
 	$(LIBERTY_CHECK) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	$(LIBERTY_CHECK) --chains $(HANDOFF_CHAINS) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(PNR_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
@@ -48,15 +50,22 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) $(wildcard 
 	HANDOFF_VIEW=sdc HANDOFF_CORNER=SS HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || (tail -30 $(HANDOFF_WORK)/$*.log; exit 1)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc)
+$(HANDOFF_LIBERTY): $(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_SDC=$(FUNC_SDC) HANDOFF_OUTPUT=$@ \
+	HANDOFF_VIEW=liberty HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SDC=$(FUNC_SDC) HANDOFF_OUTPUT=$@ \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || (tail -30 $(HANDOFF_WORK)/$*.log; exit 1)
+
+# the shift views time the scan ports against the scan clock of each chain's
+# group, for the integrator's shift timing
+$(HANDOFF_SHIFT_LIBERTY): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=liberty HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_OUTPUT=$@ \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/shift_$*.log 2>&1 || (tail -30 $(HANDOFF_WORK)/shift_$*.log; exit 1)
 
 # Each broken copy of the views must be refused for its own fault.
 HANDOFF_CASES := $(HANDOFF_DIR)/cases
 
-handoff-case: $(HANDOFF_LIBERTY) $(HANDOFF_LEF)
+handoff-case: $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_LEF) $(HANDOFF_CHAINS)
 	rm -rf $(HANDOFF_CASES)
 	$(PYTHON) tests/cases/break_handoff_views.py --views $(HANDOFF_DIR) --abstract $(HANDOFF_WORK)/$(TOP)_tool_order.lef \
 	  --top $(TOP) --output $(HANDOFF_CASES)
@@ -70,6 +79,10 @@ handoff-case: $(HANDOFF_LIBERTY) $(HANDOFF_LEF)
 	grep '^FAIL TT arcs gin_valid: no hold_rising arc to core_clk' $(HANDOFF_CASES)/missing_hold.log
 	grep '^FAIL FF faster than TT' $(HANDOFF_CASES)/slow_fast_view.log
 	grep '^FAIL SS parse' $(HANDOFF_CASES)/truncated.log
+	! $(LIBERTY_CHECK) --chains $(HANDOFF_CHAINS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_CASES)/shift_wrong_clock/$(TOP)_shift_$(corner).lib) \
+	  > $(HANDOFF_CASES)/shift_wrong_clock.log || { echo "shift_wrong_clock views were accepted"; exit 1; }
+	grep '^FAIL TT arcs scan_in\[5\]: no hold_rising, setup_rising arc to scan_clk1' $(HANDOFF_CASES)/shift_wrong_clock.log
 
 # SLVT share of the logic cells
 VT_NETLIST ?= $(PNR_DIR)/final.v

@@ -37,5 +37,9 @@ set_propagated_clock [all_clocks]
 if {$view eq "sdc"} {
   write_sdc -digits 4 $output
 } else {
-  write_timing_model -library_name ${top}_$corner -cell_name $top $output
+  set library ${top}_$corner
+  if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) ne "func"} {
+    set library ${top}_$::env(HANDOFF_MODE)_$corner
+  }
+  write_timing_model -library_name $library -cell_name $top $output
 }

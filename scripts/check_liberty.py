@@ -3,6 +3,7 @@
 each other."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -190,6 +191,7 @@ def main():
     parser.add_argument("--rtl", required=True, help="file of the top module")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--chains", help="scan chain order; the views are then shift-mode views, timed to each chain's clock")
     parser.add_argument("--read-back", metavar="COMMAND", help="timer command that runs a Tcl script")
     args = parser.parse_args()
 
@@ -198,7 +200,26 @@ def main():
     except (OSError, PortError) as error:
         print(f"FAIL check did not run: {error}")
         return 1
-    core_ports = [(name, direction) for name, direction in ports if name.startswith(CORE_PREFIXES)]
+    # the ports that must be timed, each with its clock
+    if args.chains:
+        try:
+            chains = json.load(open(args.chains))["chains"]
+            timed_ports = []
+            for chain in chains:
+                timed_ports.append((f"scan_in[{chain['chain']}]", "input", chain["clock"]))
+                timed_ports.append((f"scan_out[{chain['chain']}]", "output", chain["clock"]))
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL check did not run: chains {args.chains}: {error}")
+            return 1
+        scan_ports = [name for name, _ in ports if name.startswith(("scan_in[", "scan_out["))]
+        if not chains or sorted(scan_ports) != sorted(name for name, _, _ in timed_ports):
+            print(f"FAIL check did not run: {len(chains)} chains for {len(scan_ports)} scan port bits")
+            return 1
+        timed_name = "scan"
+    else:
+        timed_ports = [(name, direction, args.clock) for name, direction in ports if name.startswith(CORE_PREFIXES)]
+        timed_name = args.clock
+    clock_of = {name: clock for name, _, clock in timed_ports}
 
     results = []
     output_delays = {}
@@ -236,10 +257,10 @@ def main():
                         f"{len(ports) - len(missing)} of {len(ports)} RTL port bits"))
 
         untimed = []
-        for name, direction in core_ports:
+        for name, direction, clock in timed_ports:
             if name not in pins:
                 continue
-            found = [(kind, early) for related, kind, early, _ in arcs[name] if related == args.clock]
+            found = [(kind, early) for related, kind, early, _ in arcs[name] if related == clock]
             if direction == "input":
                 needed = {("setup_rising", False), ("hold_rising", False)}
             else:
@@ -247,25 +268,26 @@ def main():
             lacking = sorted(f"{kind}{' early' if early else ''}" for kind, early in needed - set(found))
             if lacking:
                 untimed.append(name)
-                results.append((False, f"{corner} arcs {name}", f"no {', '.join(lacking)} arc to {args.clock}"))
+                results.append((False, f"{corner} arcs {name}", f"no {', '.join(lacking)} arc to {clock}"))
             elif direction == "output":
                 for related, kind, early, timing in arcs[name]:
-                    if related == args.clock and kind == "rising_edge":
+                    if related == clock and kind == "rising_edge":
                         delay = first_value(timing, ("cell_rise", "cell_fall"))
                         if delay is None:
                             untimed.append(name)
                             results.append((False, f"{corner} arcs {name}", "clock-to-output arc without a delay table"))
                             continue
                         output_delays.setdefault(name, {}).setdefault(corner, {})["early" if early else "late"] = delay
-        results.append((not untimed, f"{corner} {args.clock} arcs",
-                        f"{len(core_ports) - len(untimed)} of {len(core_ports)} ports timed"))
+        results.append((not untimed, f"{corner} {timed_name} arcs",
+                        f"{len(timed_ports) - len(untimed)} of {len(timed_ports)} ports timed"))
 
     # clock-to-output must fall from each corner to the next faster one
     corners = [view.partition("=")[0] for view in args.views]
-    if "pkt_valid" in output_delays:
-        print("pkt_valid clock-to-output at the smallest slew and load, ps (late / early)")
+    shown = "scan_out[0]" if args.chains else "pkt_valid"
+    if shown in output_delays:
+        print(f"{shown} clock-to-output at the smallest slew and load, ps (late / early)")
         for corner in corners:
-            times = output_delays["pkt_valid"].get(corner)
+            times = output_delays[shown].get(corner)
             if times:
                 print(f"  {corner:6} {times['late']:8.1f} {times['early']:8.1f}")
     for slower, faster in zip(corners, corners[1:]):

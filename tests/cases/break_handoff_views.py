@@ -67,16 +67,27 @@ def main():
         "slow_fast_view": {"FF": views["SS"].replace(f"library ({args.top}_SS)", f"library ({args.top}_FF)", 1)},
         "truncated": {"SS": views["SS"][:len(views["SS"]) // 2]},
     }
-    for fault, broken in faults.items():
-        folder = os.path.join(args.output, fault)
-        os.makedirs(folder, exist_ok=True)
-        for corner in corners:
-            path = os.path.join(folder, f"{args.top}_{corner}.lib")
-            if corner in broken:
-                open(path, "w").write(broken[corner])
-            else:
-                shutil.copyfile(os.path.join(args.views, f"{args.top}_{corner}.lib"), path)
-        print(f"{fault}: {', '.join(broken)} broken")
+    # a shift view whose chain 5 input is timed to the first group's clock
+    shift_views = {corner: open(os.path.join(args.views, f"{args.top}_shift_{corner}.lib")).read() for corner in corners}
+    start, end = pin_group(shift_views["TT"], "scan_in[5]")
+    pin = shift_views["TT"][start:end]
+    if 'related_pin : "scan_clk1"' not in pin:
+        sys.exit("pin scan_in[5] of the TT shift view has no arc to scan_clk1 to break")
+    shift_faults = {
+        "shift_wrong_clock": {"TT": shift_views["TT"][:start] + pin.replace('"scan_clk1"', '"scan_clk0"') + shift_views["TT"][end:]},
+    }
+
+    for prefix, sets in ((args.top, faults), (f"{args.top}_shift", shift_faults)):
+        for fault, broken in sets.items():
+            folder = os.path.join(args.output, fault)
+            os.makedirs(folder, exist_ok=True)
+            for corner in corners:
+                path = os.path.join(folder, f"{prefix}_{corner}.lib")
+                if corner in broken:
+                    open(path, "w").write(broken[corner])
+                else:
+                    shutil.copyfile(os.path.join(args.views, f"{prefix}_{corner}.lib"), path)
+            print(f"{fault}: {', '.join(broken)} broken")
     return 0
 
 
