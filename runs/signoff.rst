@@ -446,6 +446,57 @@ minutes. ``make check-cases`` in the project's checkout, at the same commit,
 failed on ``equivalence-case`` alone, as before, and passed
 ``regression-settle-case`` and ``regression-quiet-case``.
 
+Run 17: release run with the shift-mode timing views
+----------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit cdc139b, in a fresh
+clone with an empty build folder, eight jobs, with a run of CI beside it for
+its first half hour. Since run 16 the hand-off adds Liberty views of shift
+mode at SS, TT and FF, and their check. The RTL, the testbench and the layout
+flow are as before, and the DEF came out as that of runs 10 to 16, byte for
+byte (MD5 72181c08)::
+
+    PASS  bench        20 of 20 items passed, 174 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,019 of 1,019; branches 99.754%, 406 of 407)
+    PASS  mutants      2 of 2 items passed      (29 of 30, one proved equivalent, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       16 of 16 items passed, 377 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The mutant check drew the same 30 mutants as runs 10 to 16, but counted one
+as a survivor where those runs had set it aside and drawn mutant 32 in its
+place. It is the packer's empty-line test with bit 4 of the fill held at
+zero, which no test can catch, because the bytes above the fill are zero
+whenever the fill is 16 (the run record Clock gating of the wide banks)::
+
+    survivor 7 (all): rtl/funnel_packer.sv:60: u_funnel_packer.fill[4] stuck at 0 in 'fill == 5'd0', in the logic of u_funnel_packer.current_next (Yosys's $logic_not, pin A, bit 4 of 5)
+
+The check's sequential proof for it ends with no output under the check's
+20 s CPU limit. The CI run beside it at the same commit, and a run of the
+checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` alone on
+an idle machine afterwards (381 s), gave the same survivor, so the verdict
+does not come from the load. The RTL, the testbench and the draw are as in
+run 16. The mutant stays a listed miss, and the check still passes with 29 of
+30 (96.7%, at least 85%) and 20 of 20 in control logic.
+
+The shift IR run gave 25.9 mW and 0.462% on VDD and 0.519% on VSS, as
+before. The new views passed their check, which reads each chain's group
+clock from the traced chain order::
+
+    corner file                                 MB  pins  arcs setup  hold clk-out
+    SS     onager_dte_shift_SS.lib            2.12   784  1548   423   423     686
+    TT     onager_dte_shift_TT.lib            2.19   784  1548   423   423     686
+    FF     onager_dte_shift_FF.lib            2.12   784  1548   423   423     686
+    PASS SS scan arcs: 32 of 32 ports timed
+    PASS FF faster than TT: 32 clock-to-output arcs
+    PASS timing views: 0 checks failed
+
+``make handoff-case`` in the project's checkout refused a copy whose TT view
+times the input of chain 5 against ``scan_clk0``. The whole target took 91
+minutes.
+
 Shift IR workload
 -----------------
 
