@@ -171,6 +171,9 @@ Hand-off views
    * - Liberty
      - ``onager_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Functional timing model for each corner, each written in a session with that corner alone
+   * - Liberty, capture
+     - ``onager_dte_capture_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Capture-mode timing model for each corner, from the capture constraints with ``test_mode`` high and ``scan_en`` low
    * - Liberty, shift
      - ``onager_dte_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Shift-mode timing model for each corner, from the shift constraints, with ``scan_in`` and ``scan_out`` of each chain timed against its group's scan clock
@@ -195,6 +198,6 @@ Limitations of the views
 
 The SRAM macros have a typical timing view only, so every figure that depends on them (read and write timing, SRAM power) is an estimate, with a derate of 10% in the block's constraints.
 
-The functional Liberty views model func mode, and the shift views model shift mode with ``test_mode`` and ``scan_en`` held high. Their arcs carry the block's 5% derates. In the shift views the other ports are timed against the scan clock of the group that holds their registers, with the same budgets as in func mode. The clock-domain crossing exceptions end inside the block and are not part of the views. No view models capture mode, whose paths are the functional paths with ``test_mode`` high, so the functional views serve for it.
+The functional Liberty views model func mode, the capture views capture mode with ``test_mode`` high and ``scan_en`` low, and the shift views shift mode with ``test_mode`` and ``scan_en`` held high. Their arcs carry the block's 5% derates. In capture the group clock multiplexers pass the functional clocks, so the capture views hold the same arcs and values as the functional views, and differ from them in the library name alone. In the shift views the other ports are timed against the scan clock of the group that holds their registers, with the same budgets as in func mode. The clock-domain crossing exceptions end inside the block and are not part of the views.
 
 The written SDC names, for each port budget, the register that the SS corner places nearest the mean clock arrival. The block's own constraints pick that register at each corner, so hold at FF read from the written SDC can differ from the block's sign-off by a few picoseconds.

@@ -1,6 +1,6 @@
 # hand-off views
 # Every view comes from the routed layout of the finish stage. Timing views
-# are written one corner a session, in func mode and in shift mode.
+# are written one corner a session, in func, capture and shift mode.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
@@ -8,6 +8,8 @@ HANDOFF_MODES := func capture shift
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
+HANDOFF_CAPTURE_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_capture_$(corner).lib)
+CAPTURE_SDC := constraints/capture.sdc
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_LIMITS := $(HANDOFF_DIR)/$(TOP).limits.toml
@@ -18,8 +20,10 @@ LIBERTY_CHECK = $(PYTHON) scripts/check_liberty.py --rtl $(TOP_RTL) --top $(TOP)
 
 .PHONY: handoff handoff-case vt-share vt-share-case
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_LIMITS) $(HANDOFF_CHAINS)
+handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_CAPTURE_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) \
+  $(HANDOFF_LIMITS) $(HANDOFF_CHAINS)
 	$(LIBERTY_CHECK) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	$(LIBERTY_CHECK) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_capture_$(corner).lib)
 	$(LIBERTY_CHECK) --chains $(HANDOFF_CHAINS) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(PNR_DIR)/final.gds
@@ -54,6 +58,13 @@ $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.gds $(HANDOFF_
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_VIEW=liberty HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SDC=$(FUNC_SDC) HANDOFF_OUTPUT=$@ \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || (tail -30 $(HANDOFF_WORK)/$*.log; exit 1)
+
+# the capture views are the func views with test_mode high, for the
+# integrator's at-speed capture timing
+$(HANDOFF_CAPTURE_LIBERTY): $(HANDOFF_DIR)/$(TOP)_capture_%.lib: $(PNR_DIR)/final.gds $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=liberty HANDOFF_MODE=capture HANDOFF_CORNER=$* HANDOFF_SDC=$(CAPTURE_SDC) HANDOFF_OUTPUT=$@ \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/capture_$*.log 2>&1 || (tail -30 $(HANDOFF_WORK)/capture_$*.log; exit 1)
 
 # the shift views time the scan ports against the scan clock of each chain's
 # group, for the integrator's shift timing
