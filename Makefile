@@ -47,12 +47,29 @@ bump-sources: $(PNR_DIR)/floorplan.odb
 # which must be refused for its own fault
 CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
   reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case \
-  regression-case regression-late-case regression-quiet-case regression-settle-case regression-netlist-case
+  regression-case regression-late-case regression-quiet-case regression-settle-case regression-netlist-case \
+  mutant-proof-case
 
 check-cases:
 	failed=""; \
 	for case in $(CHECK_CASES); do $(MAKE) $$case || failed="$$failed $$case"; done; \
 	test -z "$$failed" || { echo "check-cases: failed:$$failed"; exit 1; }
+
+# The packer's fill-test mutant, which sign-off's mutant check leaves
+# undecided, is proved equal to the RTL from reset, with the converter
+# sending at most 32 bytes a cycle and scan_en low.
+MUTANT_PROOF_DIR ?= build/mutant_proof
+
+.PHONY: mutant-proof mutant-proof-case
+
+mutant-proof:
+	python3 scripts/prove_mutant.py fill_test_byte30 $(MUTANT_PROOF_DIR)/byte30
+
+# the same mutation in every byte zeroes half-full lines and must be refused
+mutant-proof-case:
+	mkdir -p $(MUTANT_PROOF_DIR)
+	! python3 scripts/prove_mutant.py fill_test_every_byte $(MUTANT_PROOF_DIR)/every_byte > $(MUTANT_PROOF_DIR)/every_byte.log
+	grep '^FAIL mutant fill_test_every_byte: counterexample at step' $(MUTANT_PROOF_DIR)/every_byte.log
 
 # sign-off from a clean checkout: every result to GDS, the command on the
 # main configuration and on the shift IR workload, then the project's own
@@ -61,7 +78,7 @@ check-cases:
 # the power and IR checks. Each step runs, and the target fails at the end if
 # any of them failed.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CHECKS := bump-sources check-floorplan clock-report group-edges vt-share shift-sim reset-x-check
+SIGNOFF_CHECKS := bump-sources check-floorplan clock-report group-edges vt-share shift-sim reset-x-check mutant-proof
 
 signoff:
 	$(MAKE) finish final-picture

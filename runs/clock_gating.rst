@@ -38,6 +38,20 @@ No test can catch any of the three:
 A fault that zeroes the first 16 bytes of a half-full line, as the second
 survivor would in every byte, fails 10 of the 12 runs.
 
+``make mutant-proof`` proves the second survivor equal to the RTL at every
+output of the packer, in about 10 seconds, with a sequential proof of the
+packer alone. The proof starts both copies from the same arbitrary register
+state, holds ``rst_n`` low in the first cycle and ``convert_valid`` low in
+the first two, and leaves every input free after that, except that
+``convert_count`` is at most 32, as the crossbar sends it (Onager-DTE
+architecture, Throughput), and ``scan_en`` is low. The clock gates are taken
+as plain enables. Without either limit the mutant differs from the RTL: a
+count of 31 followed by 49 leaves a spilled byte 30 at a fill of 16, and
+``scan_en`` high loads bytes while the fill stands. That the sequencer never
+sends more than 32 bytes was not proved. The same mutation in every byte's
+copy of the test gives a counterexample in cycle 4 (``make
+mutant-proof-case``).
+
 Sign-off's register comparison (rtl) could not read the same arrays either,
 and failed to run in the first sign-off run of the gated layout::
 
