@@ -48,7 +48,7 @@ bump-sources: $(PNR_DIR)/floorplan.odb
 CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
   reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case \
   regression-case regression-late-case regression-quiet-case regression-settle-case regression-netlist-case \
-  mutant-proof-case
+  mutant-proof-case count-bound-case
 
 check-cases:
 	failed=""; \
@@ -70,6 +70,21 @@ mutant-proof-case:
 	mkdir -p $(MUTANT_PROOF_DIR)
 	! python3 scripts/prove_mutant.py fill_test_every_byte $(MUTANT_PROOF_DIR)/every_byte > $(MUTANT_PROOF_DIR)/every_byte.log
 	grep '^FAIL mutant fill_test_every_byte: counterexample at step' $(MUTANT_PROOF_DIR)/every_byte.log
+
+# The sequencer, crossbar and lanes never pass the packer more than 32 bytes,
+# from any start state and with reset free.
+COUNT_BOUND_DIR ?= build/count_bound
+
+.PHONY: count-bound count-bound-case
+
+count-bound:
+	python3 scripts/prove_count_bound.py $(COUNT_BOUND_DIR)/bound32
+
+# a bound of 31 is reached by a full slice and must be refused
+count-bound-case:
+	mkdir -p $(COUNT_BOUND_DIR)
+	! python3 scripts/prove_count_bound.py --bound 31 $(COUNT_BOUND_DIR)/bound31 > $(COUNT_BOUND_DIR)/bound31.log
+	grep '^FAIL count bound 31: counterexample to ' $(COUNT_BOUND_DIR)/bound31.log
 
 # sign-off from a clean checkout: every result to GDS, the command on the
 # main configuration and on the shift IR workload, then the project's own
