@@ -93,7 +93,7 @@ count-bound-case:
 # the power and IR checks. Each step runs, and the target fails at the end if
 # any of them failed.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CHECKS := bump-sources check-floorplan clock-report group-edges vt-share shift-sim reset-x-check mutant-proof
+SIGNOFF_CHECKS := bump-sources check-floorplan clock-report group-edges vt-share shift-sim reset-x-check mutant-proof count-bound
 
 signoff:
 	$(MAKE) finish final-picture

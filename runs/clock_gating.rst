@@ -47,10 +47,22 @@ the first two, and leaves every input free after that, except that
 architecture, Throughput), and ``scan_en`` is low. The clock gates are taken
 as plain enables. Without either limit the mutant differs from the RTL: a
 count of 31 followed by 49 leaves a spilled byte 30 at a fill of 16, and
-``scan_en`` high loads bytes while the fill stands. That the sequencer never
-sends more than 32 bytes was not proved. The same mutation in every byte's
-copy of the test gives a counterexample in cycle 4 (``make
+``scan_en`` high loads bytes while the fill stands. The same mutation in
+every byte's copy of the test gives a counterexample in cycle 4 (``make
 mutant-proof-case``).
+
+``make count-bound`` supplies the first limit. It proves, in about 12
+seconds with ABC's PDR through SymbiYosys, that the count from the sequencer
+through the crossbar and the conversion lanes to the packer never exceeds 32,
+from any start state of those units and with reset and every input free.
+The combiner takes or splits a chunk only when its output prefix is at most
+32, and the later stages copy the count unchanged, so the bound holds in
+every state. A bound of 31 is refused with a counterexample in which a
+contiguous byte field fills a 32-byte slice (``make count-bound-case``). The
+clock gates are taken as enables here too, and shift and capture are not
+covered. The second limit holds in func mode, where ``scan_en`` is low. The
+mutant is therefore equal to the RTL in functional operation, and the
+testbench cannot catch it.
 
 Sign-off's register comparison (rtl) could not read the same arrays either,
 and failed to run in the first sign-off run of the gated layout::
