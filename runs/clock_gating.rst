@@ -61,8 +61,8 @@ every state. A bound of 31 is refused with a counterexample in which a
 contiguous byte field fills a 32-byte slice (``make count-bound-case``). The
 clock gates are taken as enables here too, and shift and capture are not
 covered. The second limit holds in func mode, where ``scan_en`` is low. The
-mutant is therefore equal to the RTL in functional operation, and the
-testbench cannot catch it.
+mutant is therefore equal to the RTL in functional operation, where the
+testbench checks every transfer.
 
 Sign-off's register comparison (rtl) could not read the same arrays either,
 and failed to run in the first sign-off run of the gated layout::
