@@ -104,20 +104,20 @@ there, as they already do at the D pins and the macro inputs, and the shift
 simulation of the routed netlist shifts every gated register on every edge
 of its group clock.
 
-=======================================  ===============  ===============
+=======================================  ================  ================
 Figure                                   Run 13 (3e26e83)  Run 15 (gated)
-=======================================  ===============  ===============
-Synthesized cells                        47,827           44,381
-Placed cells, without taps and fill      87,119           85,528
-Area, macros included                    24,587 um2       24,381 um2
-Die                                      302.45 x 153.36  299.70 x 152.28
-Scan hold cells                          31,067           31,044
-Func setup at SS, extracted (flow)       +17.8 ps         +9.6 ps
-Func hold at FF, extracted (flow)        +13.5 ps         +11.1 ps
-Core clock insertion at SS, latest       303.0 ps         322.8 ps
-Core clock skew at SS                    36.9 ps          41.4 ps
-M6 over the busiest staging column       41.9% of clear   37.9% of clear
-=======================================  ===============  ===============
+=======================================  ================  ================
+Synthesized cells                        47,827            44,381
+Placed cells, without taps and fill      87,119            85,528
+Area, macros included                    24,587 um2        24,381 um2
+Die                                      302.45 x 153.36   299.70 x 152.28
+Scan hold cells                          31,067            31,044
+Func setup at SS, extracted (flow)       +17.8 ps          +9.6 ps
+Func hold at FF, extracted (flow)        +13.5 ps          +11.1 ps
+Core clock insertion at SS, latest       303.0 ps          322.8 ps
+Core clock skew at SS                    36.9 ps           41.4 ps
+M6 over the busiest staging column       41.9% of clear    37.9% of clear
+=======================================  ================  ================
 
 The flow figures are from the ECO stage's report on the extracted routes,
 the clock figures from ``make clock-report``, and M6 from the route stage.
