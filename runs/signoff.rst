@@ -497,6 +497,47 @@ clock from the traced chain order::
 times the input of chain 5 against ``scan_clk0``. The whole target took 91
 minutes.
 
+Run 18: release run with the capture-mode timing views
+------------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit fbcee42, in a fresh
+clone with an empty build folder, eight jobs, with a run of CI beside it for
+its first 45 minutes. Since run 17 the hand-off adds Liberty views of capture
+mode at SS, TT and FF. The RTL, the testbench and the layout flow are as
+before, and the DEF came out as that of runs 10 to 17, byte for byte (MD5
+72181c08)::
+
+    PASS  bench        20 of 20 items passed, 173 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,019 of 1,019; branches 99.754%, 406 of 407)
+    PASS  mutants      2 of 2 items passed      (30 of 30, one proved equivalent, control 20 of 20)
+    PASS  slack        54 of 54 items passed
+    PASS  faults       16 of 16 items passed, 360 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The mutant check drew the same 30 mutants as run 17, and this time set the
+packer's fill test (mutant 7) aside by its rule, with the output staging
+chip enable in shift (mutant 10), and drew others in their place, as runs 10
+to 16 did::
+
+    note: all: set aside by rule, without proof, and redrawn: 7, 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The verdict on mutant 7 therefore varies from run to run on the same RTL,
+testbench and draw. It is proved equal to the RTL in functional operation
+outside sign-off (the run record Clock gating of the wide banks), and the
+README keeps it among the misses. The shift IR run gave 25.9 mW and 0.462% on
+VDD and 0.519% on VSS, as before. The capture views passed the same check as
+the func views, and hold the same arcs and values, since the group clock
+multiplexers pass the functional clocks in capture::
+
+    SS     onager_dte_capture_SS.lib          2.08   784  1510   425   423     654
+    PASS SS core_clk arcs: 648 of 648 ports timed
+    PASS FF faster than TT: 584 clock-to-output arcs
+    PASS timing views: 0 checks failed
+
+The layout picture came out identical to the one in ``runs/layout.png``. The
+whole target took 89 minutes.
+
 Shift IR workload
 -----------------
 
