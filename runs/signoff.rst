@@ -538,6 +538,30 @@ multiplexers pass the functional clocks in capture::
 The layout picture came out identical to the one in ``runs/layout.png``. The
 whole target took 89 minutes.
 
+Run 19: release run with the mutant and count-bound proofs
+----------------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` at commit 8ac435c, in a fresh
+clone with an empty build folder, eight jobs, with ``make check-cases``
+beside it for its first ten minutes. Since run 18 ``make signoff`` also runs
+the two sequential proofs of the run record Clock gating of the wide banks.
+The RTL, the testbench and the layout flow are as before, and the DEF and the
+layout picture came out as those of runs 10 to 18, byte for byte::
+
+    PASS  bench        20 of 20 items passed, 149 s
+    PASS  mutants      2 of 2 items passed      (30 of 30, one proved equivalent, control 20 of 20)
+    PASS  faults       16 of 16 items passed, 475 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    PASS mutant fill_test_byte30 equal to the RTL (13 s)
+    PASS count bound 32: slice, lane stage, select, crossbar and converter counts proved for every cycle (13 s)
+
+The mutant check set the fill-test mutant aside by its rule, as in run 18.
+The shift IR run gave 25.9 mW and 0.519% worst drop, and every project check
+and the hand-off views passed. The whole target took 96 minutes. ``make
+check-cases`` at the same commit refused every bad input but one, the
+equivalence case, which stays a listed miss.
+
 Shift IR workload
 -----------------
 
