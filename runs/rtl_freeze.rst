@@ -48,6 +48,6 @@ Die area                                  45,638 um2          46,384 um2
 ========================================  ==================  ==================
 
 The instances include the ten macros, which sign-off's cell count leaves out
-(44,371 and 47,817). The die adds the 2.16 um core margin on each side. The locked limits do not
-hold the outline yet, and the figures of the freeze at c67c4d0 are the ones
-to add to them.
+(44,371 and 47,817). The die adds the 2.16 um core margin on each side. The locked limits hold
+the die of the freeze at c67c4d0 as a goal on die area, 45,638.0 to
+45,638.6 um2.

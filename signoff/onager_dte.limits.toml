@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.4
@@ -69,3 +69,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_packed_bytes_per_cycle"
 min = 32.0
+
+# outline fixed at RTL freeze (commit c67c4d0): die 299.70 x 152.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 45638.0
+max = 45638.6
