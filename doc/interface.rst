@@ -279,12 +279,12 @@ The engine packs 32 bytes in every cycle while all of the following hold: the el
 
 The workload run of the testbench measures the rate of a stream of 2-byte big-endian signed elements widened to 4 bytes, with ``pkt_ready`` held high. It prints ``FIGURE packed_bytes_per_cycle`` as the packed bytes divided by the cycles from the first packet line to the last, both included, and the figure must be at least 32.0.
 
-Latency is counted from the cycle in which the last gather line that a byte depends on is accepted. Bytes leave in order, so a byte depends on the source lines of its own element and of every earlier element of its message. While the engine is waiting for that line and ``pkt_ready`` has been high, every byte is written into output staging within 10 cycles, including bytes of a line that is not complete yet, and every complete packet line is presented on ``pkt_data`` within 14 cycles. The second bound is the one that can be observed at the ports.
+Latency is counted from the cycle in which the last gather line that a byte depends on is accepted. Bytes leave in order, so a byte depends on the source lines of its own element and of every earlier element of its message. While the engine is waiting for that line and ``pkt_ready`` has been high, every byte is written into output staging within 10 cycles, including bytes of a line that is not complete yet, and every complete packet line is presented on ``pkt_data`` within 14 cycles. A message's last line is complete when its last element is issued. Where one gather line completes several packet lines, each may take one cycle more than the one before, and the line that ends a message with a range error takes one cycle more. The same holds for the bytes of those lines and the 10-cycle bound to output staging. The second bound is the one that can be observed at the ports.
 
 Back-pressure
 ^^^^^^^^^^^^^
 
-``gin_ready`` is low while the gather queue or source staging is full, and while eight complete messages are held whose descriptors have not arrived yet. Lines then wait at the DMA engine, never inside the block. ``dsc_ready`` is low while the four-entry descriptor queue is full, and also while ``CTRL.ENABLE`` is clear. ``pkt_ready`` may be low for any number of cycles. No byte is lost or repeated under any pattern of ``pkt_ready``.
+``gin_ready`` is low while the gather queue or source staging is full. While eight complete messages are held that the engine has not finished, the last line of the next message waits at the head of the gather queue, so up to four lines, that one included, wait in the gather queue before ``gin_ready`` falls. ``dsc_ready`` is low while the four-entry descriptor queue is full, and also while ``CTRL.ENABLE`` is clear. Up to 21 descriptors are taken before the lines of their messages arrive: four in the queue, two in the sequencer and 15 started messages. ``pkt_ready`` may be low for any number of cycles. No byte is lost or repeated under any pattern of ``pkt_ready``.
 
 Registers
 ---------
@@ -313,7 +313,7 @@ Software reaches the registers and the datatype table over the AHB port. Every r
      - ``STATUS``
      - read, write one to clear
      - 0
-     - Bit 0 ``BUSY`` (read-only): a message is queued or in progress, or packet lines are waiting to leave. Bit 1 ``RANGE_ERROR``: a message has ended with a range error, cleared by writing 1. A range error in the cycle of the clearing write leaves it set
+     - Bit 0 ``BUSY`` (read-only): a descriptor has been taken whose message has not left, or packet lines are waiting to leave. Lines held without a descriptor do not set it. Bit 1 ``RANGE_ERROR``: a message has ended with a range error, cleared by writing 1. A range error in the cycle of the clearing write leaves it set
    * - 0x00C
      - ``MESSAGES``
      - read-only
@@ -358,9 +358,9 @@ The two domains have their own resets, and either can be asserted alone at any t
 
 At power-up both resets must be asserted together and held until each clock has made at least 16 rising edges. The link between the domains counts its settle time (12 core cycles, 5 ``hclk`` cycles) while its side is in reset, and the registers that echo the other side's reset request are not reset, so a shorter first reset can leave the link's request unknown, and with it ``dsc_ready``, in four-state simulation. The shorter resets of one domain alone apply once both domains have been through the power-up reset.
 
-From the fourth core cycle after ``core_rst_n`` is asserted until the core domain is ready again, ``gin_ready``, ``dsc_ready`` and ``pkt_valid`` are low. A core reset ends every message, drops every queued descriptor, every held source line and every packet line that has not been taken, and clears ``CTRL``, ``STATUS``, ``MESSAGES``, ``ERRORS`` and the holding register. It leaves the table contents as they were, except an entry whose write was in progress, which holds either its old or its new contents. The next gather line after the reset starts a new message.
+After ``core_rst_n`` is asserted, ``gin_ready``, ``dsc_ready`` and ``pkt_valid`` are low from just after the fourth rising edge of ``core_clk`` until the core domain is ready again. A transfer can still take place at that edge: the reset then drops a line or descriptor taken there like every one it holds, and a packet line taken there has left. A core reset ends every message, drops every queued descriptor, every held source line and every packet line that has not been taken, and clears ``CTRL``, ``STATUS``, ``MESSAGES``, ``ERRORS`` and the holding register. It leaves the table contents as they were, except an entry whose write was in progress, which holds either its old or its new contents. The next gather line after the reset starts a new message.
 
-From the fourth ``hclk`` cycle after ``hresetn`` is asserted until it is released, ``hreadyout`` is high, ``hresp`` is low and ``irq`` is low. A transfer presented in that time, or in the cycles after the release while the release is synchronized, is answered with ERROR and not carried out. A master that is reset with the block drives IDLE meanwhile and never sees this. A fabric reset changes nothing in the core domain. Traffic on the gather, descriptor and packet ports goes on, and a register or table access that the core domain has already started is carried out.
+From the fourth ``hclk`` cycle after ``hresetn`` is asserted until it is released, ``irq`` is low, a transfer is answered with ERROR and not carried out, and with no transfer ``hreadyout`` is high and ``hresp`` low. A transfer presented in the cycles after the release while the release is synchronized is also answered with ERROR and not carried out. A master that is reset with the block drives IDLE meanwhile and never sees this. A fabric reset changes nothing in the core domain. Traffic on the gather, descriptor and packet ports goes on, and a register or table access that the core domain has already started is carried out.
 
 Each domain tells the other through a synchronizer that it is ready, and the link between them is up only when both have seen each other come out of reset. The resets may be released together or in either order at any times, and the link comes up within 40 ``hclk`` cycles after the later release. While the link is down the slave answers every access with an ERROR response, and the core domain carries out no access. An access in flight when either reset is asserted is carried out at most once, and an access that arrives in the first cycle after either reset ends is either carried out once or answered with ERROR. A read that ends with ERROR returns no data.
 

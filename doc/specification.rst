@@ -81,7 +81,7 @@ The sequencer holds more than twice its estimate. Its per-byte selects, range se
 
 The sizing parameter ``WINDOW_BYTES`` sets the crossbar's source window. It is planned at 64 and may be set from 40 to 64. The window is line L and the first ``WINDOW_BYTES`` minus 32 bytes of line L+1. Below 64, an element that starts late in line L and runs past the window waits for the next window, so unaligned runs lose output bytes in proportion. The first synthesis is run at 64, and ``WINDOW_BYTES`` is then set to the value whose cell count comes nearest 50,000. The crossbar and its saturation-flag selects are the only logic that scales with it. The delay cells added by the scan hold repair (up to about 20,000, see Scan) are counted apart from the synthesized size.
 
-The first synthesis of the full RTL gave 54,333 cells at 64 (run record Window size). The counts at other values were 51,653 at 56, 51,085 at 52, 51,242 at 50, 50,317 at 49, 49,790 at 48 and 47,745 at 40, so ``WINDOW_BYTES`` is 48. The window then holds line L and the first 16 bytes of line L+1. The rate of an aligned or 16-byte-aligned contiguous field is unchanged, because at most 32 source bytes are needed for 32 output bytes. The workload run still gives 32.0 bytes a cycle. A 1:1 field that starts at a byte offset o within its line, with o not a multiple of 16, reaches only the elements that end within the window, so it gets 48 minus o bytes in the first cycle at a line and refills at the next line.
+The first synthesis of the full RTL gave 54,333 cells at 64 (run record Window size). The counts at other values were 51,653 at 56, 51,085 at 52, 51,242 at 50, 50,317 at 49, 49,790 at 48 and 47,745 at 40, so ``WINDOW_BYTES`` is 48. The window then holds line L and the first 16 bytes of line L+1. The rate of an aligned or 16-byte-aligned contiguous field is unchanged, because at most 32 source bytes are needed for 32 output bytes. The workload run still gives 32.0 bytes a cycle. A 1:1 field that starts at a byte offset o within its line, with o not a multiple of 16, reaches only the elements that end within the window, so it gets 48 minus o bytes in its first cycle and 32 bytes a cycle after that.
 
 Pipeline
 ^^^^^^^^
