@@ -79,7 +79,6 @@ module descriptor_sequencer #(
     logic        signed_value;
     logic        swap;
     logic [2:0]  drop_length;
-    logic [2:0]  step;
   } chunk_t;
 
   logic unit_rst_n;
@@ -344,18 +343,23 @@ module descriptor_sequencer #(
     end
   end
 
-  // The younger walker adds its first chunk in the cycle the older one ends.
+  // The older walker adds up to two chunks a cycle. The younger one adds its first chunk
+  // in the cycle in which the older one ends with a single chunk.
   logic [1:0]  walker_busy;
   logic [1:0]  walker_finishing;
+  logic [1:0]  walker_second_ready;
+  logic [1:0]  walker_second_finishing;
   logic [1:0]  walker_load;
   logic [1:0]  walker_emit;
+  logic [1:0]  walker_emit_second;
   logic [1:0]  walker_drop;
   logic [3:0]  walker_tag [2];
-  chunk_t      walker_chunk [2];
+  chunk_t      walker_chunk [2][2];
   logic        oldest;
   logic        younger;
   logic [2:0]  queue_count;
   logic        emit_older;
+  logic        emit_second;
   logic        emit_younger;
   logic        older_done;
   logic        next_oldest;
@@ -364,12 +368,26 @@ module descriptor_sequencer #(
   logic        field_available;
   logic        load_older;
   logic        load_younger;
-  logic [5:0]  walker_out_limit [2];
-  logic [5:0]  walker_out_tail [2];
-  logic [5:0]  walker_low_out_limit [2];
-  logic [5:0]  walker_low_out_tail [2];
+  logic [5:0]  walker_out [2][2];
+  logic [5:0]  walker_low_out [2][2];
+  logic [6:0]  walker_pair_out [2];
+  logic [6:0]  walker_pair_low_out [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_walker
+    logic [1:0] walker_source_code;
+    logic [1:0] walker_output_code;
+    logic       walker_signed;
+    logic       walker_swap;
+    logic [2:0] walker_drop_length;
+    logic [1:0] walker_first;
+    logic [1:0] walker_last;
+    logic [8:0] walker_line [2];
+    logic [4:0] walker_offset [2];
+    logic [1:0] walker_spans;
+    logic [4:0] walker_end_offset [2];
+    logic [5:0] walker_count [2];
+    logic [5:0] walker_low_count [2];
+
     field_walker #(
       .WINDOW_BYTES(WINDOW_BYTES)
     ) u_walker (
@@ -389,41 +407,64 @@ module descriptor_sequencer #(
       .load_message_first(field_head.message_first),
       .load_message_last(field_head.message_last),
       .emit(walker_emit[i]),
+      .emit_second(walker_emit_second[i]),
       .drop(walker_drop[i]),
       .busy(walker_busy[i]),
       .finishing(walker_finishing[i]),
+      .second_ready(walker_second_ready[i]),
+      .second_finishing(walker_second_finishing[i]),
       .chunk_tag(walker_tag[i]),
-      .chunk_first(walker_chunk[i].first),
-      .chunk_last(walker_chunk[i].last),
-      .chunk_line(walker_chunk[i].line),
-      .chunk_offset(walker_chunk[i].offset),
-      .chunk_spans(walker_chunk[i].spans),
-      .chunk_end_offset(walker_chunk[i].end_offset),
-      .chunk_count(walker_chunk[i].count),
-      .chunk_low_count(walker_chunk[i].low_count),
-      .chunk_out_limit(walker_out_limit[i]),
-      .chunk_out_tail(walker_out_tail[i]),
-      .chunk_low_out_limit(walker_low_out_limit[i]),
-      .chunk_low_out_tail(walker_low_out_tail[i]),
-      .chunk_source_code(walker_chunk[i].source_code),
-      .chunk_output_code(walker_chunk[i].output_code),
-      .chunk_signed(walker_chunk[i].signed_value),
-      .chunk_swap(walker_chunk[i].swap),
-      .chunk_drop_length(walker_chunk[i].drop_length)
+      .chunk_source_code(walker_source_code),
+      .chunk_output_code(walker_output_code),
+      .chunk_signed(walker_signed),
+      .chunk_swap(walker_swap),
+      .chunk_drop_length(walker_drop_length),
+      .chunk_first(walker_first),
+      .chunk_last(walker_last),
+      .chunk_line(walker_line),
+      .chunk_offset(walker_offset),
+      .chunk_spans(walker_spans),
+      .chunk_end_offset(walker_end_offset),
+      .chunk_count(walker_count),
+      .chunk_low_count(walker_low_count),
+      .chunk_out(walker_out[i]),
+      .chunk_low_out(walker_low_out[i]),
+      .pair_out(walker_pair_out[i]),
+      .pair_low_out(walker_pair_low_out[i])
     );
 
-    assign walker_chunk[i].tag = walker_tag[i];
-    assign walker_chunk[i].step = 3'd0;
-    assign walker_chunk[i].out_end = 8'd0;
-    assign walker_chunk[i].low_out_end = 8'd0;
+    for (genvar c = 0; c < 2; c++) begin : g_chunk
+      always_comb begin
+        walker_chunk[i][c].tag = walker_tag[i];
+        walker_chunk[i][c].first = walker_first[c];
+        walker_chunk[i][c].last = walker_last[c];
+        walker_chunk[i][c].line = walker_line[c];
+        walker_chunk[i][c].offset = walker_offset[c];
+        walker_chunk[i][c].spans = walker_spans[c];
+        walker_chunk[i][c].end_offset = walker_end_offset[c];
+        walker_chunk[i][c].count = walker_count[c];
+        walker_chunk[i][c].low_count = walker_low_count[c];
+        walker_chunk[i][c].out_end = 8'd0;
+        walker_chunk[i][c].low_out_end = 8'd0;
+        walker_chunk[i][c].source_code = walker_source_code;
+        walker_chunk[i][c].output_code = walker_output_code;
+        walker_chunk[i][c].signed_value = walker_signed;
+        walker_chunk[i][c].swap = walker_swap;
+        walker_chunk[i][c].drop_length = walker_drop_length;
+      end
+    end
+
     assign walker_drop[i] = walker_busy[i] && abort_active && (walker_tag[i] == aborted_tag);
   end
 
   assign younger = !oldest;
   assign emit_older = walker_busy[oldest] && !walker_drop[oldest] && (queue_count < 3'(CHUNK_DEPTH));
+  assign emit_second = emit_older && !walker_finishing[oldest] && walker_second_ready[oldest]
+                       && (queue_count < 3'(CHUNK_DEPTH - 1));
   assign emit_younger = emit_older && walker_finishing[oldest] && walker_busy[younger] && !walker_drop[younger]
                         && (queue_count < 3'(CHUNK_DEPTH - 1));
-  assign older_done = walker_drop[oldest] || (emit_older && walker_finishing[oldest]);
+  assign older_done = walker_drop[oldest] || (emit_older && walker_finishing[oldest])
+                      || (emit_second && walker_second_finishing[oldest]);
   assign next_oldest = older_done ? younger : oldest;
   assign next_older_free = older_done ? (!walker_busy[younger] || walker_drop[younger] || (emit_younger && walker_finishing[younger]))
                                       : !walker_busy[oldest];
@@ -437,6 +478,8 @@ module descriptor_sequencer #(
     walker_emit = 2'b00;
     walker_emit[oldest] = emit_older;
     walker_emit[younger] = emit_younger;
+    walker_emit_second = 2'b00;
+    walker_emit_second[oldest] = emit_second;
     walker_load = 2'b00;
     walker_load[next_oldest] = load_older;
     walker_load[!next_oldest] = load_younger;
@@ -454,10 +497,8 @@ module descriptor_sequencer #(
   chunk_t [CHUNK_DEPTH-1:0] chunk_queue;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
-  logic [8:0]  pushed_line;
   logic [7:0]  pushed_end;
   chunk_t      push_chunk [2];
-  logic [8:0]  push_previous [2];
   logic [1:0]  push_count;
   chunk_t      slot [4];
   logic [2:0]  slot_count;
@@ -473,43 +514,33 @@ module descriptor_sequencer #(
   logic [7:0]  slice_start_picked;
   logic        remainder_write;
   chunk_t      remainder;
-  logic        remainder_moved;
   logic [7:0]  remainder_start;
   chunk_t      slot_next [4];
 
-  assign push_count = {1'b0, emit_older} + {1'b0, emit_younger};
-  assign push_previous[0] = pushed_line;
-  assign push_previous[1] = walker_chunk[oldest].line;
+  assign push_count = {1'b0, emit_older} + {1'b0, emit_second || emit_younger};
 
   // Each chunk carries the running count of output bytes at its end, and at the
   // end of its low part, so that the combiner finds its prefix sums by one
-  // difference each. The sums are formed for both chunk shapes and picked by
-  // finishing, which comes late. A younger chunk is pushed only behind the
-  // tail chunk of the older field.
-  logic [7:0] older_tail_end;
-  logic [7:0] out_end_limit [2];
-  logic [7:0] out_end_tail [2];
-  logic [7:0] low_out_end_limit [2];
-  logic [7:0] low_out_end_tail [2];
+  // difference each. The second chunk is the older walker's next one, or the
+  // younger walker's first when the older one ends.
+  logic [6:0] younger_out;
+  logic [6:0] younger_low_out;
 
-  assign older_tail_end = pushed_end + {2'd0, walker_out_tail[oldest]};
+  assign younger_out = {1'b0, walker_out[oldest][0]} + {1'b0, walker_out[younger][0]};
+  assign younger_low_out = {1'b0, walker_out[oldest][0]} + {1'b0, walker_low_out[younger][0]};
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      logic [8:0] difference;
-      logic [7:0] start_total;
-      logic       walker;
-      walker = (i == 0) ? oldest : younger;
-      start_total = (i == 0) ? pushed_end : older_tail_end;
-      out_end_limit[i] = start_total + {2'd0, walker_out_limit[walker]};
-      out_end_tail[i] = start_total + {2'd0, walker_out_tail[walker]};
-      low_out_end_limit[i] = start_total + {2'd0, walker_low_out_limit[walker]};
-      low_out_end_tail[i] = start_total + {2'd0, walker_low_out_tail[walker]};
-      push_chunk[i] = walker_chunk[walker];
-      difference = push_chunk[i].line - push_previous[i];
-      push_chunk[i].step = (difference < 9'd7) ? difference[2:0] : 3'd7;
-      push_chunk[i].out_end = walker_finishing[walker] ? out_end_tail[i] : out_end_limit[i];
-      push_chunk[i].low_out_end = walker_finishing[walker] ? low_out_end_tail[i] : low_out_end_limit[i];
+    push_chunk[0] = walker_chunk[oldest][0];
+    push_chunk[0].out_end = pushed_end + {2'd0, walker_out[oldest][0]};
+    push_chunk[0].low_out_end = pushed_end + {2'd0, walker_low_out[oldest][0]};
+    if (walker_finishing[oldest]) begin
+      push_chunk[1] = walker_chunk[younger][0];
+      push_chunk[1].out_end = pushed_end + {1'b0, younger_out};
+      push_chunk[1].low_out_end = pushed_end + {1'b0, younger_low_out};
+    end else begin
+      push_chunk[1] = walker_chunk[oldest][1];
+      push_chunk[1].out_end = pushed_end + {1'b0, walker_pair_out[oldest]};
+      push_chunk[1].low_out_end = pushed_end + {1'b0, walker_pair_low_out[oldest]};
     end
   end
 
@@ -553,7 +584,7 @@ module descriptor_sequencer #(
       slice_start <= 8'd0;
     end else begin
       queue_write <= queue_write + push_count;
-      if (emit_younger) begin
+      if (emit_second || emit_younger) begin
         pushed_end <= push_chunk[1].out_end;
       end else if (emit_older) begin
         pushed_end <= push_chunk[0].out_end;
@@ -579,19 +610,10 @@ module descriptor_sequencer #(
     if (remainder_write) begin
       slice_start_picked = remainder_start;
       slot_next[0] = remainder;
-      if (remainder_moved) begin
-        slot_next[1].step = ((slot_next[1].step == 3'd0) || (slot_next[1].step == 3'd7)) ? 3'd7 : slot_next[1].step - 3'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit_older) begin
-      pushed_line <= push_chunk[0].line;
-    end
-    if (emit_younger) begin
-      pushed_line <= push_chunk[1].line;
-    end
     slot <= slot_next;
   end
 
@@ -602,7 +624,7 @@ module descriptor_sequencer #(
     logic chunk_clock;
 
     assign older_here = emit_older && (queue_write == 2'(k));
-    assign younger_here = emit_younger && ((queue_write + 2'd1) == 2'(k));
+    assign younger_here = (emit_second || emit_younger) && ((queue_write + 2'd1) == 2'(k));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -740,7 +762,7 @@ module descriptor_sequencer #(
   logic       beyond_high;
 
   assign window_line = slot[0].line;
-  assign window_next_line = slot[0].line + 9'd1;
+  assign window_next_line = {window_line[8] || (window_line[7:0] == 8'hff), window_line[7:0] + 8'd1};
   assign stored_low = (window_line < view_count) || (view_increment && (window_line == view_count));
   assign stored_high = (window_next_line < view_count) || (view_increment && (window_next_line == view_count));
   assign beyond_low = window_line[8] || (view_closed && !stored_low);
@@ -748,8 +770,6 @@ module descriptor_sequencer #(
 
   // combiner
   logic [3:0]  slot_valid;
-  logic [3:1]  step_zero;
-  logic [3:1]  step_one;
   logic [3:0]  at_base;
   logic [3:0]  at_next;
   logic [3:0]  fits;
@@ -787,29 +807,20 @@ module descriptor_sequencer #(
   logic [5:0]  partial_total;
   logic [5:0]  total;
   chunk_t      slot_remainder [4];
-  logic [3:0]  slot_moved;
 
+  // Each chunk carries its own line, so a remainder moved on by a split and the
+  // chunks behind it are placed without reference to each other.
   always_comb begin
-    step_zero = 3'd0;
-    step_one = 3'd0;
     for (int j = 0; j < 4; j++) begin
       slot_valid[j] = (slot_count > 3'(j));
     end
+    at_base[0] = 1'b1;
+    at_next[0] = 1'b0;
     for (int j = 1; j < 4; j++) begin
-      step_zero[j] = (slot[j].step == 3'd0);
-      step_one[j] = (slot[j].step == 3'd1);
+      at_base[j] = (slot[j].line == window_line);
+      at_next[j] = (slot[j].line == window_next_line);
     end
   end
-
-  assign at_base[0] = 1'b1;
-  assign at_next[0] = 1'b0;
-  assign at_base[1] = step_zero[1];
-  assign at_next[1] = step_one[1];
-  assign at_base[2] = step_zero[1] && step_zero[2];
-  assign at_next[2] = (step_one[1] && step_zero[2]) || (step_zero[1] && step_one[2]);
-  assign at_base[3] = step_zero[1] && step_zero[2] && step_zero[3];
-  assign at_next[3] = (step_one[1] && step_zero[2] && step_zero[3]) || (step_zero[1] && step_one[2] && step_zero[3])
-                      || (step_zero[1] && step_zero[2] && step_one[3]);
 
   for (genvar j = 0; j < 4; j++) begin : g_slot
     logic       high_fits;
@@ -832,12 +843,12 @@ module descriptor_sequencer #(
 
     // chunk remainder after a split
     assign moved = {1'b0, slot[j].offset} + (slot[j].low_count << slot[j].source_code);
-    assign slot_moved[j] = moved[5];
 
     always_comb begin
       slot_remainder[j] = slot[j];
       slot_remainder[j].first = 1'b0;
-      slot_remainder[j].line = slot[j].line + {8'd0, moved[5]};
+      slot_remainder[j].line = {slot[j].line[8] || (moved[5] && (slot[j].line[7:0] == 8'hff)),
+                                slot[j].line[7:0] + {7'd0, moved[5]}};
       slot_remainder[j].offset = moved[4:0];
       slot_remainder[j].spans = !moved[5];
       slot_remainder[j].count = slot[j].count - slot[j].low_count;
@@ -904,12 +915,10 @@ module descriptor_sequencer #(
   always_comb begin
     partial_total = 6'd0;
     remainder = '0;
-    remainder_moved = 1'b0;
     remainder_start = 8'd0;
     for (int j = 0; j < 4; j++) begin
       partial_total = partial_total | (partial_take[j] ? split_prefix[j][5:0] : 6'd0);
       remainder = remainder | (partial_take[j] ? slot_remainder[j] : '0);
-      remainder_moved = remainder_moved | (partial_take[j] && slot_moved[j]);
       remainder_start = remainder_start | (partial_take[j] ? slot[j].low_out_end : 8'd0);
     end
   end
@@ -932,6 +941,7 @@ module descriptor_sequencer #(
   assign total = any_partial ? partial_total : full_total;
   assign pop_select = slice_fire ? full_count : (discarding ? discard_count : 5'b00001);
   assign remainder_write = slice_fire && any_partial && !any_error;
+
 
   logic [4:0] flight_started;
 

@@ -19,44 +19,55 @@ module field_walker #(
   input  logic        load_message_last,
 
   input  logic        emit,
+  input  logic        emit_second,
   input  logic        drop,
 
   output logic        busy,
   output logic        finishing,
+  output logic        second_ready,
+  output logic        second_finishing,
   output logic [3:0]  chunk_tag,
-  output logic        chunk_first,
-  output logic        chunk_last,
-  output logic [8:0]  chunk_line,
-  output logic [4:0]  chunk_offset,
-  output logic        chunk_spans,
-  output logic [4:0]  chunk_end_offset,
-  output logic [5:0]  chunk_count,
-  output logic [5:0]  chunk_low_count,
-  output logic [5:0]  chunk_out_limit,
-  output logic [5:0]  chunk_out_tail,
-  output logic [5:0]  chunk_low_out_limit,
-  output logic [5:0]  chunk_low_out_tail,
   output logic [1:0]  chunk_source_code,
   output logic [1:0]  chunk_output_code,
   output logic        chunk_signed,
   output logic        chunk_swap,
-  output logic [2:0]  chunk_drop_length
+  output logic [2:0]  chunk_drop_length,
+
+  // the next chunk and the one after it
+  output logic [1:0]  chunk_first,
+  output logic [1:0]  chunk_last,
+  output logic [8:0]  chunk_line [2],
+  output logic [4:0]  chunk_offset [2],
+  output logic [1:0]  chunk_spans,
+  output logic [4:0]  chunk_end_offset [2],
+  output logic [5:0]  chunk_count [2],
+  output logic [5:0]  chunk_low_count [2],
+  output logic [5:0]  chunk_out [2],
+  output logic [5:0]  chunk_low_out [2],
+  output logic [6:0]  pair_out,
+  output logic [6:0]  pair_low_out
 );
+
+  typedef struct packed {
+    logic [13:0] address;
+    logic [15:0] remaining;
+    logic [4:0]  lane;
+    logic [5:0]  limit;
+  } walk_t;
 
   logic        field_active;
   logic [3:0]  field_tag;
   logic        field_message_first;
   logic        field_message_last;
-  logic [13:0] address;
-  logic [15:0] remaining;
   logic [1:0]  source_code;
   logic [1:0]  output_code;
   logic        signed_field;
   logic        swap_field;
   logic [15:0] stride;
   logic        contiguous;
-  logic [4:0]  lane;
-  logic [5:0]  limit;
+  walk_t       current;
+  walk_t       second;
+  logic        second_valid;
 
   // A chunk ends at the end of an output line or after 32 source bytes.
   function automatic logic [5:0] chunk_limit(input logic [4:0] lane_value, input logic [5:0] span_value,
@@ -71,78 +82,102 @@ module field_walker #(
     chunk_limit = (contiguous_value && (by_lane < by_source)) ? by_lane : by_source;
   endfunction
 
-  // chunk span limit
-  logic [5:0]  span_load;
-  logic [5:0]  span_next;
-  logic [13:0] next_address;
+  // chunk span limit, the window's reach below 64
+  function automatic logic [5:0] span_limit(input logic [4:0] offset_value);
+    if (WINDOW_BYTES >= 63) begin
+      span_limit = 6'd32;
+    end else begin
+      span_limit = (offset_value <= 5'(WINDOW_BYTES - 32)) ? 6'd32 : 6'(WINDOW_BYTES) - {1'b0, offset_value};
+    end
+  endfunction
 
-  if (WINDOW_BYTES >= 63) begin : g_full_window
-    assign span_load = 6'd32;
-    assign span_next = 6'd32;
-  end else begin : g_short_window
-    assign span_load = (load_address[4:0] <= 5'(WINDOW_BYTES - 32)) ? 6'd32 : 6'(WINDOW_BYTES) - {1'b0, load_address[4:0]};
-    assign span_next = (next_address[4:0] <= 5'(WINDOW_BYTES - 32)) ? 6'd32 : 6'(WINDOW_BYTES) - {1'b0, next_address[4:0]};
-  end
+  // walk one chunk on, saturating beyond byte 8191
+  function automatic walk_t advance(input walk_t state, input logic [15:0] stride_value,
+                                    input logic contiguous_value, input logic [1:0] source_value,
+                                    input logic [1:0] output_value);
+    logic [16:0] next_sum;
+    walk_t       result;
+    next_sum = {4'd0, state.address[12:0]}
+               + (contiguous_value ? {11'd0, state.limit << source_value} : {1'b0, stride_value});
+    result.address = {state.address[13] || (next_sum[16:13] != 4'd0), next_sum[12:0]};
+    result.remaining = state.remaining - {10'd0, state.limit};
+    result.lane = state.lane + 5'(state.limit << output_value);
+    result.limit = chunk_limit(result.lane, span_limit(result.address[4:0]), source_value, output_value,
+                               contiguous_value);
+    advance = result;
+  endfunction
 
-  // chunk shape
-  logic [4:0]  offset;
-  logic        take_all;
-  logic [5:0]  tail_count;
-  logic [5:0]  shape_count [2];
-  logic [5:0]  shape_last_byte [2];
-  logic [5:0]  shape_low_count [2];
+  // chunk shapes
+  walk_t      shape_state [2];
+  logic [1:0] take_all;
 
-  assign offset = address[4:0];
-  assign take_all = (remaining[15:6] == 10'd0) && (remaining[5:0] < limit);
-  assign tail_count = remaining[5:0] + 6'd1;
-  assign shape_count[0] = limit;
-  assign shape_count[1] = tail_count;
+  assign shape_state[0] = current;
+  assign shape_state[1] = second;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      logic [4:0] offset;
+      logic [5:0] count;
       logic [5:0] span;
-      span = contiguous ? (shape_count[i] << source_code) : (6'd1 << source_code);
-      shape_last_byte[i] = {1'b0, offset} + span - 6'd1;
-      shape_low_count[i] = shape_last_byte[i][5] ? ((6'd32 - {1'b0, offset}) >> source_code) : shape_count[i];
+      logic [5:0] last_byte;
+      offset = shape_state[i].address[4:0];
+      take_all[i] = (shape_state[i].remaining[15:6] == 10'd0) && (shape_state[i].remaining[5:0] < shape_state[i].limit);
+      count = take_all[i] ? (shape_state[i].remaining[5:0] + 6'd1) : shape_state[i].limit;
+      span = contiguous ? (count << source_code) : (6'd1 << source_code);
+      last_byte = {1'b0, offset} + span - 6'd1;
+      chunk_line[i] = shape_state[i].address[13:5];
+      chunk_offset[i] = offset;
+      chunk_spans[i] = last_byte[5];
+      chunk_end_offset[i] = last_byte[4:0];
+      chunk_count[i] = count;
+      chunk_low_count[i] = last_byte[5] ? ((6'd32 - {1'b0, offset}) >> source_code) : count;
+      chunk_out[i] = count << output_code;
+      chunk_low_out[i] = chunk_low_count[i] << output_code;
     end
   end
 
   assign busy = field_active;
-  assign finishing = field_active && take_all;
+  assign finishing = field_active && take_all[0];
+  assign second_ready = second_valid;
+  assign second_finishing = field_active && take_all[1];
   assign chunk_tag = field_tag;
-  assign chunk_first = field_message_first;
-  assign chunk_last = field_message_last && take_all;
-  assign chunk_line = address[13:5];
-  assign chunk_offset = offset;
-  assign chunk_count = shape_count[take_all];
-  assign chunk_spans = shape_last_byte[take_all][5];
-  assign chunk_end_offset = shape_last_byte[take_all][4:0];
-  assign chunk_low_count = shape_low_count[take_all];
-  // output counts of both shapes, for the running totals of the sequencer
-  assign chunk_out_limit = shape_count[0] << output_code;
-  assign chunk_out_tail = shape_count[1] << output_code;
-  assign chunk_low_out_limit = shape_low_count[0] << output_code;
-  assign chunk_low_out_tail = shape_low_count[1] << output_code;
+  assign chunk_first = {1'b0, field_message_first};
+  assign chunk_last = {field_message_last && take_all[1], field_message_last && take_all[0]};
+  assign pair_out = {1'b0, chunk_out[0]} + {1'b0, chunk_out[1]};
+  assign pair_low_out = {1'b0, chunk_out[0]} + {1'b0, chunk_low_out[1]};
   assign chunk_source_code = source_code;
   assign chunk_output_code = output_code;
   assign chunk_signed = signed_field;
   assign chunk_swap = swap_field;
   assign chunk_drop_length = (source_code > output_code) ? 3'((4'd1 << source_code) - (4'd1 << output_code)) : 3'd0;
 
-  // next state, saturating beyond byte 8191
-  logic [16:0] next_sum;
-  logic [4:0]  next_lane;
+  // next state
+  // The chunk after a newly loaded one is walked in the cycle after the load, to keep
+  // the field queue's read off the walk.
+  walk_t loaded;
+  walk_t following;
+  walk_t following_next;
+  walk_t third;
+  walk_t fourth;
 
-  assign next_sum = {4'd0, address[12:0]} + (contiguous ? {11'd0, limit << source_code} : {1'b0, stride});
-  assign next_address = {address[13] || (next_sum[16:13] != 4'd0), next_sum[12:0]};
-  assign next_lane = lane + 5'(limit << output_code);
+  always_comb begin
+    loaded.address = load_address;
+    loaded.remaining = load_count_m1;
+    loaded.lane = load_lane;
+    loaded.limit = chunk_limit(load_lane, span_limit(load_address[4:0]), load_source_code, load_output_code,
+                               load_contiguous);
+    following = advance(current, stride, contiguous, source_code, output_code);
+    following_next = advance(following, stride, contiguous, source_code, output_code);
+    third = advance(second, stride, contiguous, source_code, output_code);
+    fourth = advance(third, stride, contiguous, source_code, output_code);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       field_active <= 1'b0;
     end else if (load) begin
       field_active <= 1'b1;
-    end else if (drop || (emit && take_all)) begin
+    end else if (drop || (emit && take_all[0]) || (emit_second && take_all[1])) begin
       field_active <= 1'b0;
     end
   end
@@ -152,22 +187,32 @@ module field_walker #(
       field_tag <= load_tag;
       field_message_first <= load_message_first;
       field_message_last <= load_message_last;
-      address <= load_address;
-      remaining <= load_count_m1;
       source_code <= load_source_code;
       output_code <= load_output_code;
       signed_field <= load_signed;
       swap_field <= load_swap;
       stride <= load_stride;
       contiguous <= load_contiguous;
-      lane <= load_lane;
-      limit <= chunk_limit(load_lane, span_load, load_source_code, load_output_code, load_contiguous);
+      current <= loaded;
     end else if (emit) begin
       field_message_first <= 1'b0;
-      address <= next_address;
-      remaining <= remaining - {10'd0, limit};
-      lane <= next_lane;
-      limit <= chunk_limit(next_lane, span_next, source_code, output_code, contiguous);
+      if (!second_valid) begin
+        current <= following;
+        second <= following_next;
+      end else begin
+        current <= emit_second ? third : second;
+        second <= emit_second ? fourth : third;
+      end
+    end else if (!second_valid) begin
+      second <= following;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= !load;
     end
   end
 
