@@ -1189,9 +1189,11 @@ module descriptor_sequencer #(
     lane_offset <= lane_offset_next;
     lane_source_code <= lane_source_code_next;
     lane_output_code <= lane_output_code_next;
-    lane_signed <= lane_signed_next;
-    lane_swap <= lane_swap_next;
-    lane_widen <= lane_widen_next;
+    for (int k = 0; k < 32; k++) begin
+      lane_signed[k] <= lane_signed_next[k];
+      lane_swap[k] <= lane_swap_next[k];
+      lane_widen[k] <= lane_widen_next[k];
+    end
     lane_shift <= lane_shift_next;
   end
 
