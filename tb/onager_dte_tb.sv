@@ -55,6 +55,7 @@ module onager_dte_tb;
 
   string test_name;
   int seed;
+  string case_filter;
   real core_period = 0.888;
   real fabric_period = 2.0;
   real scan_period = 5.0;
@@ -92,8 +93,12 @@ module onager_dte_tb;
   always @(posedge core_clk) core_edges++;
   always @(posedge hclk) fabric_edges++;
 
+  // the case in progress, named in every failure
+  string case_name;
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    if (case_name != "") $display("BENCH FAIL %s: %s (at %0.3f ns)", case_name, reason, $realtime);
+    else $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     $fatal(1, "BENCH FAIL");
   endfunction
 
@@ -323,6 +328,17 @@ module onager_dte_tb;
     return $sformatf("be %08h last %0d data %064h", enables, last, data);
   endfunction
 
+  // the first byte lane in which two lines differ
+  function automatic string line_difference(line_t data, enables_t enables, line_t expected_data,
+                                            enables_t expected_enables);
+    for (int k = 0; k < LINE_BYTES; k++) begin
+      if (enables[k] !== expected_enables[k] || data[8*k +: 8] !== expected_data[8*k +: 8])
+        return $sformatf("byte %0d is %02h (be %b), expected %02h (be %b); ", k, data[8*k +: 8], enables[k],
+                         expected_data[8*k +: 8], expected_enables[k]);
+    end
+    return "";
+  endfunction
+
   // compares the observed lines whose expected contents are settled
   function automatic void check_known_lines(message_record record, bit final_check);
     line_t data;
@@ -338,7 +354,8 @@ module onager_dte_tb;
                        record.expected_lines(),
                        line_text(record.packet_data[j], record.packet_enables[j], record.packet_last[j])));
       if (record.packet_data[j] !== data || record.packet_enables[j] !== enables || record.packet_last[j] !== last)
-        fail($sformatf("message %0d packet line %0d: got %s, expected %s", record.number, j,
+        fail($sformatf("message %0d packet line %0d: %sgot %s, expected %s", record.number, j,
+                       line_difference(record.packet_data[j], record.packet_enables[j], data, enables),
                        line_text(record.packet_data[j], record.packet_enables[j], record.packet_last[j]),
                        line_text(data, enables, last)));
       record.packets_checked = j + 1;
@@ -506,6 +523,7 @@ module onager_dte_tb;
   realtime core_reset_assert_time;
   realtime core_release_time;
   bit gather_ready_seen;
+  longint descriptor_accept_edge;
   bit packet_holding;
   line_t packet_held_data;
   enables_t packet_held_enables;
@@ -596,6 +614,7 @@ module onager_dte_tb;
 
     if (dsc_valid === 1'b1 && dsc_ready === 1'b1) begin
       if (!flood_active) scoreboard_descriptor(dsc_data);
+      descriptor_accept_edge = k + 1;
       descriptor_taken = 1;
     end
 

@@ -1671,15 +1671,195 @@
       send_plan(plan);
       wait_idle(2000);
     endtask
+
+    // cases of the sequencer's walk
+
+    // +case=NAME runs one case of a test alone
+    function automatic bit case_selected(string name);
+      if (case_filter != "" && case_filter != name) return 0;
+      case_name = {test_name_of_case, " case ", name};
+      return 1;
+    endfunction
+
+    string test_name_of_case;
+
+    // source line k carries 32k + b in byte b
+    function automatic message_plan numbered_message(logic [63:0] descriptor, logic [63:0] entries[$],
+                                                     int line_count);
+      message_plan plan = new();
+      line_t data;
+      plan.descriptor = descriptor;
+      plan.entries = entries;
+      for (int k = 0; k < line_count; k++) begin
+        for (int b = 0; b < LINE_BYTES; b++) data[8*b +: 8] = 8'(LINE_BYTES * k + b);
+        plan.lines.push_back(data);
+        plan.enables.push_back('1);
+        plan.line_gaps.push_back(0);
+      end
+      return plan;
+    endfunction
+
+    // the bench's own walk of a case must give the bytes that the case text states
+    function automatic void check_case_text(message_plan plan, int total, int status, int first,
+                                            byte_t bytes[$]);
+      message_record model = new(0, epoch);
+      model.descriptor = plan.descriptor;
+      model.has_descriptor = 1;
+      foreach (plan.entries[f]) model.entry_options[f].push_back(plan.entries[f]);
+      foreach (plan.lines[k]) model.add_line(plan.lines[k], plan.enables[k], k == plan.lines.size() - 1, 0, 0);
+      model.walk();
+      if (model.expected.size() != total || model.expected_status != status)
+        fail($sformatf("bench: the walk gives %0d bytes and status %0d, the case text %0d bytes and status %0d",
+                       model.expected.size(), model.expected_status, total, status));
+      foreach (bytes[k]) begin
+        if (model.expected[first + k] !== bytes[k])
+          fail($sformatf("bench: the walk gives %02h at output byte %0d, the case text %02h",
+                         model.expected[first + k], first + k, bytes[k]));
+      end
+    endfunction
+
+    // the descriptor goes first, and each line is accepted at its edge counted from the
+    // descriptor's acceptance
+    task automatic send_timed(message_plan plan, int line_edges[$]);
+      message_record record;
+      int accepted;
+      longint origin;
+      if (gather_queue.size() > 0 || descriptor_queue.size() > 0 || !engine_idle())
+        fail("bench: a timed case needs an idle engine");
+      accepted = descriptor_index;
+      descriptor_queue.push_back('{data: plan.descriptor, gap: 0, after_lines: 0});
+      descriptors_queued++;
+      for (int c = 0; c < 200 && descriptor_index == accepted; c++) core_tick();
+      if (descriptor_index == accepted) fail("descriptor not accepted by an idle engine");
+      origin = descriptor_accept_edge;
+      record = messages[accepted];
+
+      // a line queued at edge T - 2 is presented after edge T - 1 and accepted at edge T
+      foreach (plan.lines[j]) begin
+        while (core_edges < origin + line_edges[j] - 2) core_tick();
+        if (core_edges != origin + line_edges[j] - 2)
+          fail($sformatf("bench: line %0d queued after edge %0d, too late for edge %0d", j, core_edges - origin,
+                         line_edges[j]));
+        gather_queue.push_back('{data: plan.lines[j], enables: plan.enables[j], last: j == plan.lines.size() - 1,
+                                 gap: 0});
+        gather_lines_queued++;
+      end
+      for (int c = 0; c < 200 && record.line_edge.size() < plan.lines.size(); c++) core_tick();
+      foreach (plan.lines[j]) begin
+        if (j >= record.line_edge.size() || record.line_edge[j] - origin != line_edges[j])
+          fail($sformatf("bench: line %0d accepted at edge %0d, the case needs edge %0d", j,
+                         j < record.line_edge.size() ? record.line_edge[j] - origin : -1, line_edges[j]));
+      end
+    endtask
+
+    // ERRORS, STATUS.RANGE_ERROR and irq after one message, which is either a range error or not
+    int errors_expected;
+
+    task automatic expect_range_error(bit range_error);
+      logic [31:0] value;
+      wait_idle(4000);
+      wait_core(8);
+      if (range_error) errors_expected++;
+      read_register(ADDRESS_ERRORS, value);
+      if (value !== 32'(errors_expected))
+        fail($sformatf("ERRORS reads %0d, expected %0d", value, errors_expected));
+      read_register(ADDRESS_STATUS, value);
+      if (value[1] !== range_error)
+        fail($sformatf("STATUS.RANGE_ERROR is %b, expected %b", value[1], range_error));
+      check_irq(range_error, "after the message");
+      if (range_error) begin
+        write_register(ADDRESS_STATUS, 32'h2);
+        check_irq_follows(0, "RANGE_ERROR was cleared");
+      end
+    endtask
+
+    task automatic start_walk_cases(string name);
+      bring_up(2'b11);
+      test_name_of_case = name;
+      ready_mode = READY_ALWAYS;
+      gather_idle_percent = 0;
+      descriptor_idle_percent = 0;
+      errors_expected = 0;
+    endtask
+
+    // two or three short fields over a few lines, so that a chunk often waits for its next line
+    function automatic message_plan slow_message(int first_entry);
+      message_plan plan = new();
+      int fields;
+      int src_size;
+      int count;
+      int stride;
+      int start;
+      int needed;
+      fields = test_random.range(2, 3);
+      for (int f = 0; f < fields; f++) begin
+        src_size = 1 << test_random.range(0, 2);
+        count = test_random.range(2, 40 / src_size);
+        stride = test_random.chance(70) ? src_size : test_random.range(0, 2 * src_size);
+        plan.entries.push_back(make_field(test_random.range(0, 96), src_size, src_size, 0, test_random.chance(30),
+                                          count, stride));
+      end
+      start = test_random.range(0, 63);
+      plan.descriptor = make_descriptor(first_entry, fields, 1, 0, start);
+      needed = start + plan_span(plan);
+      fill_lines(plan, (needed + LINE_BYTES - 1) / LINE_BYTES, 0, 3, 6);
+      plan.line_gaps[0] = 0;
+      return plan;
+    endfunction
+
+    // a chunk that follows a chunk split over two cycles must start where its own walk says
+    task automatic test_split_chunk();
+      message_plan plan;
+      logic [63:0] entries[$];
+      int repeats;
+
+      start_walk_cases("split_chunk");
+
+      // Field 121's chunk is split, and field 122 goes back to line 3 for its element 0.
+      if (case_selected("A")) begin
+        entries = '{64'h00030008_00050022, 64'h00040002_000A003F, 64'h00020006_00050030};
+        foreach (entries[f]) write_entry(120 + f, entries[f]);
+        plan = numbered_message(64'h0039_0000_0000_0278, entries, 6);
+        check_case_text(plan, 44, WALK_DONE, 30, '{8'h69, 8'h6A});
+        send_timed(plan, '{14, 19, 24, 29, 34, 39});
+        expect_range_error(0);
+      end
+
+      // Field 18 fills the first packet line and goes on in line 1, which must not be taken
+      // as beyond the message.
+      if (case_selected("B")) begin
+        entries = '{64'h00000006_00000003, 64'h00010023_0000000C};
+        foreach (entries[f]) write_entry(17 + f, entries[f]);
+        plan = numbered_message(64'h0000_0000_0000_0111, entries, 2);
+        check_case_text(plan, 43, WALK_DONE, 0, '{8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd12});
+        check_case_text(plan, 43, WALK_DONE, 32, '{8'd37, 8'd38, 8'd39, 8'd40, 8'd41, 8'd42, 8'd43, 8'd44, 8'd45,
+                                                   8'd46, 8'd47});
+        send_timed(plan, '{22, 26});
+        expect_range_error(0);
+      end
+
+      // random datatypes with lines a few cycles apart, each message on its own
+      if (case_selected("slow_lines")) begin
+        for (int i = 0; i < 250; i++) begin
+          plan = slow_message(32 + 4 * (i % 8));
+          write_plan_entries(plan);
+          send_waiting(plan);
+          wait_idle(8000);
+        end
+      end
+    endtask
   endclass
 
   // run
 
   bench_sequences sequences;
+  string tests[$];
+  string part;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("case=%s", case_filter));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("fabric_period_ns=%f", fabric_period));
     sequences = new(seed);
@@ -1718,32 +1898,64 @@
     hprot = '0;
     hwdata = '0;
 
-    case (test_name)
-      "workload": watchdog_ns = 20000;
-      "random": watchdog_ns = 150000;
-      "range": watchdog_ns = 160000;
-      default: watchdog_ns = 60000;
-    endcase
+    // +test may name several tests, run one after another, each from the reset in its bring-up
+    tests.delete();
+    part = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        tests.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(test_name[i])};
+      end
+    end
+    tests.push_back(part);
+
+    watchdog_ns = 0;
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": watchdog_ns += 20000;
+        "random": watchdog_ns += 150000;
+        "range": watchdog_ns += 160000;
+        default: watchdog_ns += 60000;
+      endcase
+    end
     fork
       watchdog();
     join_none
     $display("test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
 
-    case (test_name)
-      "workload": sequences.test_workload();
-      "random": sequences.test_random_traffic();
-      "conversion": sequences.test_conversion();
-      "bank_conflict": sequences.test_bank_conflict();
-      "backpressure": sequences.test_backpressure();
-      "latency": sequences.test_latency();
-      "table": sequences.test_table();
-      "core_reset": sequences.test_core_reset();
-      "fabric_reset": sequences.test_fabric_reset();
-      "range": sequences.test_range();
-      "shift_power": sequences.test_shift_power();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    sequences.final_checks();
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        case_name = "";
+        ready_mode = READY_ALWAYS;
+        gather_idle_percent = 0;
+        descriptor_idle_percent = 0;
+        latency_check = 0;
+        ahb_bound = 24;
+        first_packet_edge = -1;
+        messages_checked = 0;
+        packet_lines_checked = 0;
+      end
+      case (tests[t])
+        "workload": sequences.test_workload();
+        "random": sequences.test_random_traffic();
+        "conversion": sequences.test_conversion();
+        "bank_conflict": sequences.test_bank_conflict();
+        "backpressure": sequences.test_backpressure();
+        "latency": sequences.test_latency();
+        "table": sequences.test_table();
+        "core_reset": sequences.test_core_reset();
+        "fabric_reset": sequences.test_fabric_reset();
+        "range": sequences.test_range();
+        "shift_power": sequences.test_shift_power();
+        "split_chunk": sequences.test_split_chunk();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+      case_name = "";
+      sequences.final_checks();
+      if (tests.size() > 1) $display("test %s passed", tests[t]);
+    end
     $display("BENCH PASS");
     $finish;
   end
