@@ -1848,6 +1848,83 @@
         end
       end
     endtask
+
+    // 20 lines held, then the descriptor
+    task automatic send_held(message_plan plan);
+      plan.descriptor_after = plan.lines.size();
+      plan.descriptor_gap = 4;
+      send_plan(plan);
+    endtask
+
+    // elements beyond source byte 8191 are range errors, also where they would land in line 0
+    // of the staging buffer once the address is taken modulo 8192
+    task automatic test_far_line();
+      message_plan plan;
+      logic [63:0] entries[$];
+
+      start_walk_cases("far_line");
+
+      // repetition 1 at bytes 16383 and 16384, reached by EXTENT
+      if (case_selected("extent")) begin
+        entries = '{64'h00020000_00250000};
+        write_entry(0, entries[0]);
+        plan = numbered_message(64'h0003_3FFC_0001_0000, entries, 20);
+        check_case_text(plan, 2, WALK_RANGE_ERROR, 0, '{8'h04, 8'h03});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the same element reached by STRIDE
+      if (case_selected("stride")) begin
+        entries = '{make_field(0, 2, 2, 0, 1, 2, 16380)};
+        write_entry(1, entries[0]);
+        plan = numbered_message(make_descriptor(1, 1, 1, 0, 3), entries, 20);
+        check_case_text(plan, 2, WALK_RANGE_ERROR, 0, '{8'h04, 8'h03});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // a contiguous field from bytes 16372 to 16379 on, reached by OFFSET
+      if (case_selected("offset")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 5, 1), make_field(16372, 8, 8, 0, 0, 4, 8)};
+        foreach (entries[f]) write_entry(2 + f, entries[f]);
+        plan = numbered_message(make_descriptor(2, 2, 1, 0, 0), entries, 20);
+        check_case_text(plan, 5, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2, 8'd3, 8'd4});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the same field as repetition 1, reached by EXTENT after a whole packet line, so the
+      // message ends with a line whose pkt_be is zero
+      if (case_selected("extent_line")) begin
+        entries = '{make_field(0, 8, 8, 0, 0, 4, 8)};
+        write_entry(4, entries[0]);
+        plan = numbered_message(make_descriptor(4, 1, 2, 16360, 12), entries, 20);
+        check_case_text(plan, 32, WALK_RANGE_ERROR, 0, '{8'd12, 8'd13});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the last line of the third 8 KiB block, bytes 24570 on
+      if (case_selected("third_block")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 3, 1), make_field(24570, 4, 4, 0, 0, 4, 4)};
+        foreach (entries[f]) write_entry(5 + f, entries[f]);
+        plan = numbered_message(make_descriptor(5, 2, 1, 0, 0), entries, 20);
+        check_case_text(plan, 3, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // an element that straddles 8192 itself, with all 256 lines, as a control
+      if (case_selected("straddle")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 3, 1), make_field(8188, 8, 8, 0, 0, 2, 8)};
+        foreach (entries[f]) write_entry(7 + f, entries[f]);
+        plan = numbered_message(make_descriptor(7, 2, 1, 0, 0), entries, 256);
+        check_case_text(plan, 3, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2});
+        send_held(plan);
+        expect_range_error(1);
+      end
+    endtask
   endclass
 
   // run
@@ -1950,6 +2027,7 @@
         "range": sequences.test_range();
         "shift_power": sequences.test_shift_power();
         "split_chunk": sequences.test_split_chunk();
+        "far_line": sequences.test_far_line();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
       case_name = "";
