@@ -1925,6 +1925,85 @@
         expect_range_error(1);
       end
     endtask
+
+    // cycles from the first packet line of one message to its last, both included, with the
+    // message's 64 lines held before its descriptor
+    task automatic expect_rate(int first_entry, logic [63:0] entries[$], int repeats, int extent, int start,
+                               int limit);
+      message_plan plan;
+      int lines;
+      longint cycles;
+      foreach (entries[f]) write_entry(first_entry + f, entries[f]);
+      plan = fixed_message(first_entry, entries, repeats, extent, start, 64);
+      wait_idle(4000);
+      first_packet_edge = -1;
+      send_held(plan);
+      wait_idle(4000);
+      lines = (plan_output(plan) + LINE_BYTES - 1) / LINE_BYTES;
+      cycles = last_packet_edge - first_packet_edge + 1;
+      $display("%s: %0d packet lines in %0d cycles, at most %0d expected", case_name, lines, cycles, limit);
+      if (cycles > limit)
+        fail($sformatf("%0d packet lines in %0d cycles, expected at most %0d", lines, cycles, limit));
+    endtask
+
+    task automatic test_field_rate();
+      // sizes of the short fields that follow a long one in each repetition of 256 bytes
+      int sharing[6][4] = '{'{232, 8, 8, 8}, '{240, 8, 8, 0}, '{224, 8, 8, 16}, '{248, 8, 0, 0},
+                             '{240, 16, 0, 0}, '{224, 16, 16, 0}};
+      logic [63:0] entries[$];
+      int offset;
+      int sizes[4] = '{1, 2, 4, 8};
+      int starts[3] = '{17, 31, 0};
+      int narrowing[6][3];
+      int source_size;
+      int output_size;
+      int output_bytes;
+      int rate;
+
+      start_walk_cases("field_rate");
+
+      // Up to four fields share the last window of each repetition, so 2048 bytes take
+      // 64 cycles.
+      foreach (sharing[d]) begin
+        if (!case_selected($sformatf("C%0d", d))) continue;
+        entries.delete();
+        offset = 0;
+        for (int f = 0; f < 4; f++) begin
+          if (sharing[d][f] == 0) continue;
+          entries.push_back(make_field(offset, 8, 8, 0, 0, sharing[d][f] / 8, 8));
+          offset += sharing[d][f];
+        end
+        expect_rate(8, entries, 8, 256, 0, 64);
+      end
+
+      // A contiguous field from byte 17 fills 32 output bytes in every cycle after the first,
+      // at any START and any size, so its 63 lines take at most 65 cycles.
+      foreach (sizes[s]) begin
+        foreach (starts[t]) begin
+          if (!case_selected($sformatf("D%0d_start%0d", sizes[s], starts[t]))) continue;
+          entries = '{make_field(0, sizes[s], sizes[s], 0, 0, 2016 / sizes[s], sizes[s])};
+          expect_rate(16, entries, 1, 0, starts[t], 65);
+        end
+      end
+
+      // Narrowing reads one new source line a cycle, so it gives R = 32 D / S output bytes a
+      // cycle. The first packet line is complete once 32 bytes are out and the last once the
+      // last element is, so B output bytes take 1 + (B - 32) / R cycles, rounded up:
+      // 2 to 1, 4 to 2 and 8 to 4 give 1 + 976 / 16 = 62, 4 to 1 and 8 to 2 give
+      // 1 + 472 / 8 = 60, and 8 to 1 gives 1 + 220 / 4 = 56.
+      narrowing = '{'{2, 1, 62}, '{4, 2, 62}, '{8, 4, 62}, '{4, 1, 60}, '{8, 2, 60}, '{8, 1, 56}};
+      foreach (narrowing[n]) begin
+        source_size = narrowing[n][0];
+        output_size = narrowing[n][1];
+        if (!case_selected($sformatf("D%0d_to_%0d", source_size, output_size))) continue;
+        output_bytes = 2016 / source_size * output_size;
+        rate = 32 * output_size / source_size;
+        if (1 + (output_bytes - 32 + rate - 1) / rate != narrowing[n][2])
+          fail("bench: the narrowing figure disagrees with its derivation");
+        entries = '{make_field(0, source_size, output_size, n % 2, 0, 2016 / source_size, source_size)};
+        expect_rate(16, entries, 1, 0, 17, narrowing[n][2]);
+      end
+    endtask
   endclass
 
   // run
@@ -2028,6 +2107,7 @@
         "shift_power": sequences.test_shift_power();
         "split_chunk": sequences.test_split_chunk();
         "far_line": sequences.test_far_line();
+        "field_rate": sequences.test_field_rate();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
       case_name = "";
