@@ -27,6 +27,9 @@ NETLIST_SIM_OPTIONS := -nospecify --threads $(TOOL_THREADS) --build-threads $(TO
 # build of the sources for every run.
 BENCH_SIMULATE = env POPPY_OFF=link $(SIMULATE) --threads 1 --build-threads 1 --cache $(BENCH_SIM_CACHE)
 
+# a parameter of the testbench's top: $(call bench_top_parameter,NAME,VALUE)
+bench_top_parameter = -G $(1)=$(2)
+
 # the same testbench on a netlist with the kit's cell models, without timing
 BENCH_NETLIST_OPTIONS := -nospecify
 
