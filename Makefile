@@ -39,6 +39,35 @@ ci-flow:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
 
+# every bench run at each window size that the specification allows
+# Sign-off runs the bench at the design's default window only. Here the bench
+# is built with WINDOW_BYTES set from a top of its own, and every run prints
+# PASS or FAIL with its window.
+BENCH_WINDOWS ?= 40 48 64
+BENCH_WINDOW_TESTS ?= workload random:1-2 conversion bank_conflict backpressure latency table core_reset \
+  fabric_reset range shift_power split_chunk far_line field_rate
+BENCH_WINDOW_DIR := build/bench_windows
+BENCH_WINDOW_JOBS ?= 4
+
+.PHONY: bench-windows
+
+bench-windows:
+	$(check_sources)
+	$(check_bench_simulator)
+	rm -rf $(BENCH_WINDOW_DIR)
+	mkdir -p $(BENCH_WINDOW_DIR)
+	printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(TB_FILES) tb/onager_dte_window_tb.sv > $(BENCH_WINDOW_DIR)/bench.f
+	failed=""; \
+	for window in $(BENCH_WINDOWS); do \
+	  python3 scripts/regression.py --jobs $(BENCH_WINDOW_JOBS) --each --label "WINDOW_BYTES $$window" --seeds 1 \
+	    --out $(BENCH_WINDOW_DIR)/window$$window \
+	    --command "$(BENCH_SIMULATE) $(call bench_top_parameter,WINDOW_BYTES,$$window) -Itb -f $(BENCH_WINDOW_DIR)/bench.f --top onager_dte_window_tb +window_bytes=$$window" \
+	    $(BENCH_WINDOW_TESTS) > $(BENCH_WINDOW_DIR)/window$$window.log; \
+	  status=$$?; grep -E '^(PASS|FAIL) WINDOW_BYTES ' $(BENCH_WINDOW_DIR)/window$$window.log; \
+	  test $$status -eq 0 || failed="$$failed $$window"; \
+	done; \
+	test -z "$$failed" || { echo "bench-windows: runs failed at WINDOW_BYTES$$failed"; exit 1; }
+
 # the bump feeds that sign-off reads must be the floorplan's
 bump-sources: $(PNR_DIR)/floorplan.odb
 	diff -u signoff/$(TOP).bumps.toml $(PNR_DIR)/power_sources.toml

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--seeds", default="1-100", help="default seeds, such as 1-100 or 1,5,9")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one run")
+    parser.add_argument("--each", action="store_true", help="print PASS or FAIL for every run")
+    parser.add_argument("--label", default="", help="printed before the test name in each run's line")
     parser.add_argument("tests", nargs="+", help="TEST or TEST:SEEDS")
     arguments = parser.parse_args()
 
@@ -83,6 +85,11 @@ def main():
         jobs = [pool.submit(run_one, command, arguments.out, test, seed, arguments.timeout) for test, seed in runs[1:]]
         results += [job.result() for job in jobs]
     elapsed = time.monotonic() - start
+
+    if arguments.each:
+        label = f"{arguments.label} " if arguments.label else ""
+        for test, seed, reason in results:
+            print(f"FAIL {label}{test} seed {seed}: {reason}" if reason else f"PASS {label}{test} seed {seed}")
 
     # summary
     lines = [f"{'test':<16}{'runs':>7}{'passed':>8}  failing seeds"]
