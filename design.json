@@ -86,8 +86,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,split_chunk +seed=1",
+      "+test=random,far_line,field_rate +seed=2",
       "+test=conversion",
       "+test=bank_conflict",
       "+test=backpressure",
