@@ -1671,15 +1671,351 @@
       send_plan(plan);
       wait_idle(2000);
     endtask
+
+    // cases of the sequencer's walk
+
+    // +case=NAME runs one case of a test alone
+    function automatic bit case_selected(string name);
+      if (case_filter != "" && case_filter != name) return 0;
+      case_name = {test_name_of_case, " case ", name};
+      return 1;
+    endfunction
+
+    string test_name_of_case;
+
+    // source line k carries 32k + b in byte b
+    function automatic message_plan numbered_message(logic [63:0] descriptor, logic [63:0] entries[$],
+                                                     int line_count);
+      message_plan plan = new();
+      line_t data;
+      plan.descriptor = descriptor;
+      plan.entries = entries;
+      for (int k = 0; k < line_count; k++) begin
+        for (int b = 0; b < LINE_BYTES; b++) data[8*b +: 8] = 8'(LINE_BYTES * k + b);
+        plan.lines.push_back(data);
+        plan.enables.push_back('1);
+        plan.line_gaps.push_back(0);
+      end
+      return plan;
+    endfunction
+
+    // the bench's own walk of a case must give the bytes that the case text states
+    function automatic void check_case_text(message_plan plan, int total, int status, int first,
+                                            byte_t bytes[$]);
+      message_record model = new(0, epoch);
+      model.descriptor = plan.descriptor;
+      model.has_descriptor = 1;
+      foreach (plan.entries[f]) model.entry_options[f].push_back(plan.entries[f]);
+      foreach (plan.lines[k]) model.add_line(plan.lines[k], plan.enables[k], k == plan.lines.size() - 1, 0, 0);
+      model.walk();
+      if (model.expected.size() != total || model.expected_status != status)
+        fail($sformatf("bench: the walk gives %0d bytes and status %0d, the case text %0d bytes and status %0d",
+                       model.expected.size(), model.expected_status, total, status));
+      foreach (bytes[k]) begin
+        if (model.expected[first + k] !== bytes[k])
+          fail($sformatf("bench: the walk gives %02h at output byte %0d, the case text %02h",
+                         model.expected[first + k], first + k, bytes[k]));
+      end
+    endfunction
+
+    // the descriptor goes first, and each line is accepted at its edge counted from the
+    // descriptor's acceptance
+    task automatic send_timed(message_plan plan, int line_edges[$]);
+      message_record record;
+      int accepted;
+      longint origin;
+      if (gather_queue.size() > 0 || descriptor_queue.size() > 0 || !engine_idle())
+        fail("bench: a timed case needs an idle engine");
+      accepted = descriptor_index;
+      descriptor_queue.push_back('{data: plan.descriptor, gap: 0, after_lines: 0});
+      descriptors_queued++;
+      for (int c = 0; c < 200 && descriptor_index == accepted; c++) core_tick();
+      if (descriptor_index == accepted) fail("descriptor not accepted by an idle engine");
+      origin = descriptor_accept_edge;
+      record = messages[accepted];
+
+      // a line queued at edge T - 2 is presented after edge T - 1 and accepted at edge T
+      foreach (plan.lines[j]) begin
+        while (core_edges < origin + line_edges[j] - 2) core_tick();
+        if (core_edges != origin + line_edges[j] - 2)
+          fail($sformatf("bench: line %0d queued after edge %0d, too late for edge %0d", j, core_edges - origin,
+                         line_edges[j]));
+        gather_queue.push_back('{data: plan.lines[j], enables: plan.enables[j], last: j == plan.lines.size() - 1,
+                                 gap: 0});
+        gather_lines_queued++;
+      end
+      for (int c = 0; c < 200 && record.line_edge.size() < plan.lines.size(); c++) core_tick();
+      foreach (plan.lines[j]) begin
+        if (j >= record.line_edge.size() || record.line_edge[j] - origin != line_edges[j])
+          fail($sformatf("bench: line %0d accepted at edge %0d, the case needs edge %0d", j,
+                         j < record.line_edge.size() ? record.line_edge[j] - origin : -1, line_edges[j]));
+      end
+    endtask
+
+    // ERRORS, STATUS.RANGE_ERROR and irq after one message, which is either a range error or not
+    int errors_expected;
+
+    task automatic expect_range_error(bit range_error);
+      logic [31:0] value;
+      wait_idle(4000);
+      wait_core(8);
+      if (range_error) errors_expected++;
+      read_register(ADDRESS_ERRORS, value);
+      if (value !== 32'(errors_expected))
+        fail($sformatf("ERRORS reads %0d, expected %0d", value, errors_expected));
+      read_register(ADDRESS_STATUS, value);
+      if (value[1] !== range_error)
+        fail($sformatf("STATUS.RANGE_ERROR is %b, expected %b", value[1], range_error));
+      check_irq(range_error, "after the message");
+      if (range_error) begin
+        write_register(ADDRESS_STATUS, 32'h2);
+        check_irq_follows(0, "RANGE_ERROR was cleared");
+      end
+    endtask
+
+    task automatic start_walk_cases(string name);
+      bring_up(2'b11);
+      test_name_of_case = name;
+      ready_mode = READY_ALWAYS;
+      gather_idle_percent = 0;
+      descriptor_idle_percent = 0;
+      errors_expected = 0;
+    endtask
+
+    // two or three short fields over a few lines, so that a chunk often waits for its next line
+    function automatic message_plan slow_message(int first_entry);
+      message_plan plan = new();
+      int fields;
+      int src_size;
+      int count;
+      int stride;
+      int start;
+      int needed;
+      fields = test_random.range(2, 3);
+      for (int f = 0; f < fields; f++) begin
+        src_size = 1 << test_random.range(0, 2);
+        count = test_random.range(2, 40 / src_size);
+        stride = test_random.chance(70) ? src_size : test_random.range(0, 2 * src_size);
+        plan.entries.push_back(make_field(test_random.range(0, 96), src_size, src_size, 0, test_random.chance(30),
+                                          count, stride));
+      end
+      start = test_random.range(0, 63);
+      plan.descriptor = make_descriptor(first_entry, fields, 1, 0, start);
+      needed = start + plan_span(plan);
+      fill_lines(plan, (needed + LINE_BYTES - 1) / LINE_BYTES, 0, 3, 6);
+      plan.line_gaps[0] = 0;
+      return plan;
+    endfunction
+
+    // a chunk that follows a chunk split over two cycles must start where its own walk says
+    task automatic test_split_chunk();
+      message_plan plan;
+      logic [63:0] entries[$];
+      int repeats;
+
+      start_walk_cases("split_chunk");
+
+      // Field 121's chunk is split, and field 122 goes back to line 3 for its element 0.
+      if (case_selected("A")) begin
+        entries = '{64'h00030008_00050022, 64'h00040002_000A003F, 64'h00020006_00050030};
+        foreach (entries[f]) write_entry(120 + f, entries[f]);
+        plan = numbered_message(64'h0039_0000_0000_0278, entries, 6);
+        check_case_text(plan, 44, WALK_DONE, 30, '{8'h69, 8'h6A});
+        send_timed(plan, '{14, 19, 24, 29, 34, 39});
+        expect_range_error(0);
+      end
+
+      // Field 18 fills the first packet line and goes on in line 1, which must not be taken
+      // as beyond the message.
+      if (case_selected("B")) begin
+        entries = '{64'h00000006_00000003, 64'h00010023_0000000C};
+        foreach (entries[f]) write_entry(17 + f, entries[f]);
+        plan = numbered_message(64'h0000_0000_0000_0111, entries, 2);
+        check_case_text(plan, 43, WALK_DONE, 0, '{8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd3, 8'd12});
+        check_case_text(plan, 43, WALK_DONE, 32, '{8'd37, 8'd38, 8'd39, 8'd40, 8'd41, 8'd42, 8'd43, 8'd44, 8'd45,
+                                                   8'd46, 8'd47});
+        send_timed(plan, '{22, 26});
+        expect_range_error(0);
+      end
+
+      // random datatypes with lines a few cycles apart, each message on its own
+      if (case_selected("slow_lines")) begin
+        for (int i = 0; i < 250; i++) begin
+          plan = slow_message(32 + 4 * (i % 8));
+          write_plan_entries(plan);
+          send_waiting(plan);
+          wait_idle(8000);
+        end
+      end
+    endtask
+
+    // 20 lines held, then the descriptor
+    task automatic send_held(message_plan plan);
+      plan.descriptor_after = plan.lines.size();
+      plan.descriptor_gap = 4;
+      send_plan(plan);
+    endtask
+
+    // elements beyond source byte 8191 are range errors, also where they would land in line 0
+    // of the staging buffer once the address is taken modulo 8192
+    task automatic test_far_line();
+      message_plan plan;
+      logic [63:0] entries[$];
+
+      start_walk_cases("far_line");
+
+      // repetition 1 at bytes 16383 and 16384, reached by EXTENT
+      if (case_selected("extent")) begin
+        entries = '{64'h00020000_00250000};
+        write_entry(0, entries[0]);
+        plan = numbered_message(64'h0003_3FFC_0001_0000, entries, 20);
+        check_case_text(plan, 2, WALK_RANGE_ERROR, 0, '{8'h04, 8'h03});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the same element reached by STRIDE
+      if (case_selected("stride")) begin
+        entries = '{make_field(0, 2, 2, 0, 1, 2, 16380)};
+        write_entry(1, entries[0]);
+        plan = numbered_message(make_descriptor(1, 1, 1, 0, 3), entries, 20);
+        check_case_text(plan, 2, WALK_RANGE_ERROR, 0, '{8'h04, 8'h03});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // a contiguous field from bytes 16372 to 16379 on, reached by OFFSET
+      if (case_selected("offset")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 5, 1), make_field(16372, 8, 8, 0, 0, 4, 8)};
+        foreach (entries[f]) write_entry(2 + f, entries[f]);
+        plan = numbered_message(make_descriptor(2, 2, 1, 0, 0), entries, 20);
+        check_case_text(plan, 5, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2, 8'd3, 8'd4});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the same field as repetition 1, reached by EXTENT after a whole packet line, so the
+      // message ends with a line whose pkt_be is zero
+      if (case_selected("extent_line")) begin
+        entries = '{make_field(0, 8, 8, 0, 0, 4, 8)};
+        write_entry(4, entries[0]);
+        plan = numbered_message(make_descriptor(4, 1, 2, 16360, 12), entries, 20);
+        check_case_text(plan, 32, WALK_RANGE_ERROR, 0, '{8'd12, 8'd13});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // the last line of the third 8 KiB block, bytes 24570 on
+      if (case_selected("third_block")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 3, 1), make_field(24570, 4, 4, 0, 0, 4, 4)};
+        foreach (entries[f]) write_entry(5 + f, entries[f]);
+        plan = numbered_message(make_descriptor(5, 2, 1, 0, 0), entries, 20);
+        check_case_text(plan, 3, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2});
+        send_held(plan);
+        expect_range_error(1);
+      end
+
+      // an element that straddles 8192 itself, with all 256 lines, as a control
+      if (case_selected("straddle")) begin
+        entries = '{make_field(0, 1, 1, 0, 0, 3, 1), make_field(8188, 8, 8, 0, 0, 2, 8)};
+        foreach (entries[f]) write_entry(7 + f, entries[f]);
+        plan = numbered_message(make_descriptor(7, 2, 1, 0, 0), entries, 256);
+        check_case_text(plan, 3, WALK_RANGE_ERROR, 0, '{8'd0, 8'd1, 8'd2});
+        send_held(plan);
+        expect_range_error(1);
+      end
+    endtask
+
+    // cycles from the first packet line of one message to its last, both included, with the
+    // message's 64 lines held before its descriptor
+    task automatic expect_rate(int first_entry, logic [63:0] entries[$], int repeats, int extent, int start,
+                               int limit);
+      message_plan plan;
+      int lines;
+      longint cycles;
+      foreach (entries[f]) write_entry(first_entry + f, entries[f]);
+      plan = fixed_message(first_entry, entries, repeats, extent, start, 64);
+      wait_idle(4000);
+      first_packet_edge = -1;
+      send_held(plan);
+      wait_idle(4000);
+      lines = (plan_output(plan) + LINE_BYTES - 1) / LINE_BYTES;
+      cycles = last_packet_edge - first_packet_edge + 1;
+      $display("%s: %0d packet lines in %0d cycles, at most %0d expected", case_name, lines, cycles, limit);
+      if (cycles > limit)
+        fail($sformatf("%0d packet lines in %0d cycles, expected at most %0d", lines, cycles, limit));
+    endtask
+
+    task automatic test_field_rate();
+      // sizes of the short fields that follow a long one in each repetition of 256 bytes
+      int sharing[6][4] = '{'{232, 8, 8, 8}, '{240, 8, 8, 0}, '{224, 8, 8, 16}, '{248, 8, 0, 0},
+                             '{240, 16, 0, 0}, '{224, 16, 16, 0}};
+      logic [63:0] entries[$];
+      int offset;
+      int sizes[4] = '{1, 2, 4, 8};
+      int starts[3] = '{17, 31, 0};
+      int narrowing[6][3];
+      int source_size;
+      int output_size;
+      int output_bytes;
+      int rate;
+
+      start_walk_cases("field_rate");
+
+      // Up to four fields share the last window of each repetition, so 2048 bytes take
+      // 64 cycles.
+      foreach (sharing[d]) begin
+        if (!case_selected($sformatf("C%0d", d))) continue;
+        entries.delete();
+        offset = 0;
+        for (int f = 0; f < 4; f++) begin
+          if (sharing[d][f] == 0) continue;
+          entries.push_back(make_field(offset, 8, 8, 0, 0, sharing[d][f] / 8, 8));
+          offset += sharing[d][f];
+        end
+        expect_rate(8, entries, 8, 256, 0, 64);
+      end
+
+      // A contiguous field from byte 17 fills 32 output bytes in every cycle after the first,
+      // at any START and any size, so its 63 lines take at most 65 cycles.
+      foreach (sizes[s]) begin
+        foreach (starts[t]) begin
+          if (!case_selected($sformatf("D%0d_start%0d", sizes[s], starts[t]))) continue;
+          entries = '{make_field(0, sizes[s], sizes[s], 0, 0, 2016 / sizes[s], sizes[s])};
+          expect_rate(16, entries, 1, 0, starts[t], 65);
+        end
+      end
+
+      // Narrowing reads one new source line a cycle, so it gives R = 32 D / S output bytes a
+      // cycle. The first packet line is complete once 32 bytes are out and the last once the
+      // last element is, so B output bytes take 1 + (B - 32) / R cycles, rounded up:
+      // 2 to 1, 4 to 2 and 8 to 4 give 1 + 976 / 16 = 62, 4 to 1 and 8 to 2 give
+      // 1 + 472 / 8 = 60, and 8 to 1 gives 1 + 220 / 4 = 56.
+      narrowing = '{'{2, 1, 62}, '{4, 2, 62}, '{8, 4, 62}, '{4, 1, 60}, '{8, 2, 60}, '{8, 1, 56}};
+      foreach (narrowing[n]) begin
+        source_size = narrowing[n][0];
+        output_size = narrowing[n][1];
+        if (!case_selected($sformatf("D%0d_to_%0d", source_size, output_size))) continue;
+        output_bytes = 2016 / source_size * output_size;
+        rate = 32 * output_size / source_size;
+        if (1 + (output_bytes - 32 + rate - 1) / rate != narrowing[n][2])
+          fail("bench: the narrowing figure disagrees with its derivation");
+        entries = '{make_field(0, source_size, output_size, n % 2, 0, 2016 / source_size, source_size)};
+        expect_rate(16, entries, 1, 0, 17, narrowing[n][2]);
+      end
+    endtask
   endclass
 
   // run
 
   bench_sequences sequences;
+  string tests[$];
+  string part;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("case=%s", case_filter));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("fabric_period_ns=%f", fabric_period));
     sequences = new(seed);
@@ -1718,32 +2054,66 @@
     hprot = '0;
     hwdata = '0;
 
-    case (test_name)
-      "workload": watchdog_ns = 20000;
-      "random": watchdog_ns = 150000;
-      "range": watchdog_ns = 160000;
-      default: watchdog_ns = 60000;
-    endcase
+    // +test may name several tests, run one after another, each from the reset in its bring-up
+    tests.delete();
+    part = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        tests.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(test_name[i])};
+      end
+    end
+    tests.push_back(part);
+
+    watchdog_ns = 0;
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": watchdog_ns += 20000;
+        "random": watchdog_ns += 150000;
+        "range": watchdog_ns += 160000;
+        default: watchdog_ns += 60000;
+      endcase
+    end
     fork
       watchdog();
     join_none
     $display("test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
 
-    case (test_name)
-      "workload": sequences.test_workload();
-      "random": sequences.test_random_traffic();
-      "conversion": sequences.test_conversion();
-      "bank_conflict": sequences.test_bank_conflict();
-      "backpressure": sequences.test_backpressure();
-      "latency": sequences.test_latency();
-      "table": sequences.test_table();
-      "core_reset": sequences.test_core_reset();
-      "fabric_reset": sequences.test_fabric_reset();
-      "range": sequences.test_range();
-      "shift_power": sequences.test_shift_power();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    sequences.final_checks();
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        case_name = "";
+        ready_mode = READY_ALWAYS;
+        gather_idle_percent = 0;
+        descriptor_idle_percent = 0;
+        latency_check = 0;
+        ahb_bound = 24;
+        first_packet_edge = -1;
+        messages_checked = 0;
+        packet_lines_checked = 0;
+      end
+      case (tests[t])
+        "workload": sequences.test_workload();
+        "random": sequences.test_random_traffic();
+        "conversion": sequences.test_conversion();
+        "bank_conflict": sequences.test_bank_conflict();
+        "backpressure": sequences.test_backpressure();
+        "latency": sequences.test_latency();
+        "table": sequences.test_table();
+        "core_reset": sequences.test_core_reset();
+        "fabric_reset": sequences.test_fabric_reset();
+        "range": sequences.test_range();
+        "shift_power": sequences.test_shift_power();
+        "split_chunk": sequences.test_split_chunk();
+        "far_line": sequences.test_far_line();
+        "field_rate": sequences.test_field_rate();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+      case_name = "";
+      sequences.final_checks();
+      if (tests.size() > 1) $display("test %s passed", tests[t]);
+    end
     $display("BENCH PASS");
     $finish;
   end
