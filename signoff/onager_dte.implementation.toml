@@ -57,7 +57,3 @@ reason = "request and response fields, held in their registers while the toggle 
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave carries out bursts as single transfers and gives no protection, and NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone"
-
-[[retimed]]
-registers = ["u_descriptor_sequencer.slot", "u_descriptor_sequencer.chunk_queue", "u_descriptor_sequencer.byte_select", "u_descriptor_sequencer.range_select", "u_descriptor_sequencer.lane_control", "u_descriptor_sequencer.lane_signed", "u_descriptor_sequencer.lane_swap", "u_descriptor_sequencer.lane_widen"]
-reason = "synthesis drops bits 3:0 of each queued chunk's end offset, of which the window-fit comparison reads only bit 4, so the byte and range selects and lane controls computed from the slots, whose next states the register comparison then reads over the dropped bits, are left to the random runs; the equivalence check proves the netlist equal to the RTL with scan_en low"
