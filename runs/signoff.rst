@@ -562,6 +562,66 @@ and the hand-off views passed. The whole target took 96 minutes. ``make
 check-cases`` at the same commit refused every bad input but one, the
 equivalence case, which stays a listed miss.
 
+Register comparison without the lane waiver
+-------------------------------------------
+
+The rtl check alone, four jobs, on a layout of the RTL of commit 04d4a0a
+built by ``make finish``. Run 1 had listed the slots, the chunk queue, the
+byte and range selects and the lane controls under ``[[retimed]]``, on the
+reasoning that synthesis drops bits 3:0 of each chunk's end offset. Those
+bits are read only to be copied from chunk to slot to remainder, and at a
+48-byte window the window-fit test reads bit 4 alone, so they cannot change
+a select. With the table removed the check failed as in run 1, and
+``points.txt`` showed which registers differ::
+
+    differs registers u_descriptor_sequencer.byte_select[0]
+    differs registers u_descriptor_sequencer.lane_control[7]
+    differs registers u_descriptor_sequencer.lane_signed[0]
+    differs registers u_descriptor_sequencer.lane_swap[0]
+    differs registers u_descriptor_sequencer.lane_widen[0]
+    only in the RTL: u_descriptor_sequencer.slot[241]
+    only in the RTL: u_descriptor_sequencer.chunk_queue[43]
+
+The 512 are the 32 registers each of ``lane_signed``, ``lane_swap`` and
+``lane_widen``, the 192 byte selects and 192 range selects, which read the
+swap and widen flags, and bit 7 of each lane control, which is the signed
+flag. The lane arrays of wider elements, built from the same lane
+membership, were proved equal, and so were the slots. The three flags are
+the only one-bit unpacked arrays that the RTL assigns whole
+(``lane_signed <= lane_signed_next``). A small module read the way the
+comparison reads the RTL kept element 0 of such an array in its top bit,
+while synthesis names the register of lane k ``lane_signed[k]``, so each
+register is taken to be paired with that of lane 31 minus k. The equiv check passed on the same
+layout (6 of 6), so the layout changed nothing that synthesis built.
+
+The mend is to assign the three arrays element by element in a loop.
+Synthesis then writes the same netlist, byte for byte (44,381 cells), and
+the check proves every register with no ``[[retimed]]`` entry. Declaring the
+arrays packed proves them too, but synthesis then gives 44,858 cells. The
+16 registers without a partner are bits 3 and 2 of the end offset in the four
+slots and four queue entries, which synthesis removes as unread together with
+bits 1 and 0 and the first flag. Every next state is proved with them left
+free, so they need no entry either, and the table is removed. Until the loop
+is in the RTL the check fails as in the first row, and ``signoff/pending``
+lists it.
+
+=====================  ====================  ==========  ======  =========  ====
+RTL lane flags         ``[[retimed]]``       Proved      Differ  Undecided  Time
+=====================  ====================  ==========  ======  =========  ====
+assigned whole         none                  7554        512     2          152 s
+assigned whole         16 end-offset bits    7554        512     2          210 s
+assigned in a loop     none                  8068        0       0          100 s
+assigned in a loop     16 end-offset bits    8068        0       0          104 s
+declared packed        none                  8068        0       0          107 s
+declared packed        16 end-offset bits    8068        0       0          110 s
+=====================  ====================  ==========  ======  =========  ====
+
+Registers are those of the netlist, 8068 in all. The two undecided registers
+(``range_error_pulse`` and ``gin_ready``) were left to the random runs. The
+bench and design checks passed on the loop form (20 of 20 and 14 of 14). Not
+run here: gatesim and the mutants on the loop form, and a new layout, which
+the unchanged netlist does not need.
+
 Shift IR workload
 -----------------
 
