@@ -26,6 +26,16 @@ source $flow_dir/scan_chains.tcl
 # functional clocks take theirs after the tree is built
 buffer_every_port $port_buffer_cell {core_clk hclk}
 
+# The nets between the ports and their buffers are left alone by the
+# repairs, which would otherwise put a hold buffer in front of a port buffer
+# and later remove both on a setup path (pkt_ready).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk hclk}} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
