@@ -91,12 +91,22 @@ MUTANT_PROOF_DIR ?= build/mutant_proof
 
 .PHONY: mutant-proof mutant-proof-case
 
+# The fill test of bytes 16 to 31 only decides bytes beyond the fill, which no
+# byte enable passes, so each such mutant is equal to the RTL.
+MUTANT_PROOF_BYTES := 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+
 mutant-proof:
-	python3 scripts/prove_mutant.py fill_test_byte30 $(MUTANT_PROOF_DIR)/byte30
+	failed=""; \
+	for byte in $(MUTANT_PROOF_BYTES); do \
+	  python3 scripts/prove_mutant.py fill_test_byte$$byte $(MUTANT_PROOF_DIR)/byte$$byte || failed="$$failed $$byte"; \
+	done; \
+	test -z "$$failed" || { echo "mutant-proof: not proved for bytes$$failed"; exit 1; }
 
 # the same mutation in every byte zeroes half-full lines and must be refused
 mutant-proof-case:
 	mkdir -p $(MUTANT_PROOF_DIR)
+	! python3 scripts/prove_mutant.py fill_test_byte15 $(MUTANT_PROOF_DIR)/byte15 > $(MUTANT_PROOF_DIR)/byte15.log
+	grep '^FAIL mutant fill_test_byte15: counterexample at step' $(MUTANT_PROOF_DIR)/byte15.log
 	! python3 scripts/prove_mutant.py fill_test_every_byte $(MUTANT_PROOF_DIR)/every_byte > $(MUTANT_PROOF_DIR)/every_byte.log
 	grep '^FAIL mutant fill_test_every_byte: counterexample at step' $(MUTANT_PROOF_DIR)/every_byte.log
 

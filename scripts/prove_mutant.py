@@ -10,9 +10,10 @@ import time
 
 EMPTY_TEST = "end else if (fill == 5'd0) begin"
 MUTATIONS = {
-    "fill_test_byte30": "end else if ((i == 30) ? (fill[3:0] == 4'd0) : (fill == 5'd0)) begin",
-    "fill_test_every_byte": "end else if (fill[3:0] == 4'd0) begin",
+    f"fill_test_byte{byte}": f"end else if ((i == {byte}) ? (fill[3:0] == 4'd0) : (fill == 5'd0)) begin"
+    for byte in range(32)
 }
+MUTATIONS["fill_test_every_byte"] = "end else if (fill[3:0] == 4'd0) begin"
 
 # the gate model passes its enable on the clock net, and the buffer registers take it as an enable
 GATED_PROCESS = "always_ff @(posedge buffer_clock) begin"
