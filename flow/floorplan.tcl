@@ -9,9 +9,9 @@ read_slow_corner
 read_verilog $::env(NETLIST)
 link_design onager_dte
 
-# core size
+# starting utilization
 # Flops are counted at the area of the scan flop that replaces them, so that
-# the starting utilization holds for the scan netlist.
+# the figure holds for the scan netlist.
 source $flow_dir/scan_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,11 +31,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $core_aspect) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

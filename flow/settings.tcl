@@ -1,5 +1,8 @@
 # floorplan
-set core_utilization 0.46
+# The core was sized at RTL freeze (commit c67c4d0), when the scan netlist's
+# cells and the macros filled 46% of it, and stays at that size.
+set core_width 295.38
+set core_height 147.96
 set core_aspect 2.0
 set core_margin 2.16
 
@@ -50,7 +53,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set macro_clock_lead 25.0
-set macro_clock_reach 60.0
+set macro_clock_reach 90.0
 set clock_balance_tolerance 15.0
 
 # port buffers: data ports, and the two functional clock ports

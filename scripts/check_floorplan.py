@@ -315,12 +315,15 @@ class Checker:
                 macros += area
             else:
                 cells += area
-        core = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
+        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
+        core = width * height
         utilization = (cells + macros) / core
-        target = self.settings["core_utilization"]
-        self.report(abs(utilization - target) <= 0.005, "utilization",
+        frozen = (self.settings["core_width"], self.settings["core_height"])
+        # the core keeps the size fixed at RTL freeze, at 46% then
+        self.report(abs(width - frozen[0]) <= 0.005 and abs(height - frozen[1]) <= 0.005, "utilization",
                     f"{100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-                    f"core {core:.0f} um2), target {100 * target:g}%")
+                    f"core {width:.2f} x {height:.2f} um), in the core of {frozen[0]:g} x {frozen[1]:g} um "
+                    f"fixed at RTL freeze")
 
     def check_macros(self):
         masters = [master for master, _, _ in self.macros.values()]
