@@ -272,6 +272,15 @@ module onager_dte_tb;
     bit range_error;
   } flood_line_t;
 
+  // packet lines that a core reset dropped before they were taken; none may be presented later
+  typedef struct {
+    line_t data;
+    enables_t enables;
+    bit last;
+  } dropped_line_t;
+
+  dropped_line_t dropped_lines[$];
+
   bit flood_active;
   flood_line_t flood_expected[$];
   int flood_messages;
@@ -475,6 +484,7 @@ module onager_dte_tb;
       record = messages[i];
       if (record.has_descriptor && !record.has_options() && record.packet_data.size() > 0)
         check_known_lines(record, 0);
+      if (record.has_descriptor && !record.has_options()) keep_dropped_lines(record);
     end
     evaluate_reads(1);
     messages.delete();
@@ -496,6 +506,25 @@ module onager_dte_tb;
     holding_options.push_back(0);
     for (int entry = 0; entry < 256; entry++) begin
       for (int v = 0; v < table_pending[entry].size(); v++) add_table_option(entry, table_pending[entry][v]);
+    end
+  endfunction
+
+  // the lines of a message that had not been taken, as far as its data settles them
+  function automatic void keep_dropped_lines(message_record record);
+    dropped_line_t line;
+    bit known;
+    record.walk();
+    for (int j = record.packet_data.size(); j < record.expected_lines(); j++) begin
+      record.expected_packet(j, line.data, line.enables, line.last, known);
+      if (known && line.enables != '0) dropped_lines.push_back(line);
+    end
+  endfunction
+
+  function automatic void check_not_dropped(line_t data, enables_t enables, bit last);
+    foreach (dropped_lines[i]) begin
+      if (data === dropped_lines[i].data && enables === dropped_lines[i].enables && last === dropped_lines[i].last)
+        fail($sformatf("core reset: a packet line dropped by an earlier core reset is presented again (%s)",
+                       line_text(data, enables, last)));
     end
   endfunction
 
@@ -626,6 +655,7 @@ module onager_dte_tb;
           fail("packet line changed while pkt_valid was high and pkt_ready low");
       end else begin
         packet_present_edge = k;
+        check_not_dropped(pkt_data, pkt_be, pkt_last);
       end
       if ($isunknown({pkt_last, pkt_be})) fail("pkt_last or pkt_be unknown while pkt_valid is high");
       if (pkt_ready === 1'b1) begin
