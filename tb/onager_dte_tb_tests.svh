@@ -1225,9 +1225,10 @@
       write_register(ADDRESS_CTRL, 32'h1);
       wait_idle(6000);
 
-      // the same, then a message of one packet line alone with pkt_ready high. Its line is
-      // taken from the only queue entry, so a line that the reset left in a later entry
-      // would be the next one presented.
+      // the same, then two messages of one packet line each, one after the other, with
+      // pkt_ready high. Each line is taken from the only queue entry and the entries behind it
+      // shift down, so a line that the reset left in the second or third entry is presented
+      // by the first or the second pop.
       queue_traffic(8);
       ready_percent = 0;
       for (int c = 0; c < 600 && pkt_valid !== 1'b1; c++) core_tick();
@@ -1237,11 +1238,13 @@
       ready_percent = 100;
       check_after_core_reset(110);
       write_register(ADDRESS_CTRL, 32'h1);
-      send_plan_now(fixed_message(2, traffic_entries[2:2], 1, 64, 0, 7));
-      wait_idle(6000);
-      for (int c = 0; c < 20; c++) begin
-        core_tick();
-        if (pkt_valid !== 1'b0) fail("pkt_valid high after the only message since the core reset has ended");
+      for (int m = 0; m < 2; m++) begin
+        send_plan_now(fixed_message(2, traffic_entries[2:2], 1, 64, 0, 7));
+        wait_idle(6000);
+        for (int c = 0; c < 20; c++) begin
+          core_tick();
+          if (pkt_valid !== 1'b0) fail("pkt_valid high after every message since the core reset has ended");
+        end
       end
       ready_percent = 80;
 
