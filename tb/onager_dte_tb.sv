@@ -520,7 +520,23 @@ module onager_dte_tb;
     end
   endfunction
 
+  // Saturated and short lines can repeat by chance, so a line that the scoreboard expects
+  // next is let through.
   function automatic void check_not_dropped(line_t data, enables_t enables, bit last);
+    message_record record;
+    line_t expected_data;
+    enables_t expected_enables;
+    bit expected_last;
+    bit known;
+    if (dropped_lines.size() == 0) return;
+    if (messages.exists(packet_index)) begin
+      record = messages[packet_index];
+      if (record.has_descriptor && !record.has_options()) begin
+        record.walk();
+        record.expected_packet(record.packet_data.size(), expected_data, expected_enables, expected_last, known);
+        if (data === expected_data && enables === expected_enables && last === expected_last) return;
+      end
+    end
     foreach (dropped_lines[i]) begin
       if (data === dropped_lines[i].data && enables === dropped_lines[i].enables && last === dropped_lines[i].last)
         fail($sformatf("core reset: a packet line dropped by an earlier core reset is presented again (%s)",

@@ -1073,6 +1073,7 @@
       ahb_result_t result;
       ahb_result_t in_flight;
       logic [31:0] value;
+      logic [63:0] lone_entry[$];
 
       bring_up(2'b01);
       setup_traffic();
@@ -1225,10 +1226,12 @@
       write_register(ADDRESS_CTRL, 32'h1);
       wait_idle(6000);
 
-      // the same, then two messages of one packet line each, one after the other, with
+      // the same, then two messages of one whole packet line each, one after the other, with
       // pkt_ready high. Each line is taken from the only queue entry and the entries behind it
       // shift down, so a line that the reset left in the second or third entry is presented
       // by the first or the second pop.
+      lone_entry.push_back(make_field(0, 4, 4, 0, 0, 8, 4));
+      write_entry(4, lone_entry[0]);
       queue_traffic(8);
       ready_percent = 0;
       for (int c = 0; c < 600 && pkt_valid !== 1'b1; c++) core_tick();
@@ -1239,7 +1242,7 @@
       check_after_core_reset(110);
       write_register(ADDRESS_CTRL, 32'h1);
       for (int m = 0; m < 2; m++) begin
-        send_plan_now(fixed_message(2, traffic_entries[2:2], 1, 64, 0, 7));
+        send_plan_now(fixed_message(4, lone_entry, 1, 64, 0, 7));
         wait_idle(6000);
         for (int c = 0; c < 20; c++) begin
           core_tick();
