@@ -272,7 +272,7 @@ module onager_dte_tb;
     bit range_error;
   } flood_line_t;
 
-  // packet lines that a core reset dropped before they were taken; none may be presented later
+  // lines that a core reset dropped before they were taken, never to be presented again
   typedef struct {
     line_t data;
     enables_t enables;
