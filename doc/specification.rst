@@ -45,7 +45,7 @@ Every unit runs on the core clock except the AHB register block, which runs on t
      - Walks the repeat count and each field's count and stride. Issues the window reads and, for up to four fields a cycle, the registered per-output-byte selects and conversion controls
      - 1,200
      - 9,000
-     - 2,893
+     - 2,944
    * - ``byte_crossbar``
      - 32 output bytes, each a ``WINDOW_BYTES``-to-1 byte select from the window register, with the byte swap folded into the select. Also computes two saturation flags per element
      - 600
@@ -75,9 +75,9 @@ Every unit runs on the core clock except the AHB register block, which runs on t
      -
      - about 6,500
      - about 45,000
-     - 8,037, with the four reset synchronizer registers
+     - 8,088, with the four reset synchronizer registers
 
-The sequencer holds more than twice its estimate. Its per-byte selects, range selects and lane controls for 32 output bytes take about 1,000 registers, and the queues of fields, chunks and slots that keep it at one window a cycle about 740.
+The sequencer holds more than twice its estimate. Its per-byte selects, range selects and lane controls for 32 output bytes take about 1,000 registers, and the queues of fields, chunks and slots that keep it at one window a cycle, with the next two chunks of each field walker, about 790.
 
 The sizing parameter ``WINDOW_BYTES`` sets the crossbar's source window. It is planned at 64 and may be set from 40 to 64. The window is line L and the first ``WINDOW_BYTES`` minus 32 bytes of line L+1. Below 64, an element that starts late in line L and runs past the window waits for the next window, so unaligned runs lose output bytes in proportion. The first synthesis is run at 64, and ``WINDOW_BYTES`` is then set to the value whose cell count comes nearest 50,000. The crossbar and its saturation-flag selects are the only logic that scales with it. The delay cells added by the scan hold repair (up to about 20,000, see Scan) are counted apart from the synthesized size.
 
@@ -337,9 +337,9 @@ Every register is a scan flip-flop (SDFH) on a chain. Each register belongs to o
      - 4, one an entry
      - a field push at this entry
    * - ``descriptor_sequencer``
-     - ``chunk_queue``, 66 bits an entry
+     - ``chunk_queue``, 63 bits an entry
      - 4, one an entry
-     - the older chunk is pushed at this entry, or the younger one at the entry after the older
+     - the first chunk of the cycle is pushed at this entry, or the second one at the entry after it
    * - ``funnel_packer``
      - ``line_buffer``, 256 bits a slot
      - 2, one a slot

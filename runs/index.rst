@@ -44,6 +44,10 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 20   F        macros clocked ahead of their group,    GDS          15.4      0.0       15.8 e   0         0    77,586  23,623
               groups balanced finer, links padded
               before the func repair
+21   G        mended sequencer                        finish       12.1 e    0.0       15.2 e   0         0    -       -
+22   G        port nets dont-touch                    GDS          8.9 e     0.0       14.6 e   0         0    -       -
+23   G        core of the freeze                      clock tree   -         -         -        -         -    -       -
+24   G        macro clock taps up to 90 um away       GDS          6.9 e     0.0       15.0 e   0         0    81,889  24,099
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
@@ -100,7 +104,8 @@ limit, and run 18 is the same layout after the ECO stage repaired them.
 
 The records are Window size, M6 over the staging columns, Core and fabric
 clock trees, Scan link hold in shift, RTL freeze, Clock gating of the wide
-banks, ECO on the routed layout, Sign-off runs and Testbench regression. Runs 1 to 11 did not go
+banks, ECO on the routed layout, Sign-off runs, Testbench regression and
+Sequencer mend after the freeze. Runs 1 to 11 did not go
 through sign-off. Run 12 went through sign-off's slack and electrical checks,
 and run 13 through the full sign-off (Sign-off runs).
 
@@ -109,6 +114,12 @@ repairs func timing and then tops up the scan link padding for shift. On the
 layout of run 13 it found setup 17.8 ps and hold 13.5 ps, above its margins,
 and every scan link above its own, and changed nothing, so the flow still
 builds the DEF of run 13 (ECO on the routed layout).
+
+Netlist G is the RTL with the mended descriptor sequencer (commits 1c17a00
+and 79a2a03), 47,891 cells. Runs 21 to 24 are described in Sequencer mend
+after the freeze: run 21 lost the port buffer of ``pkt_ready``, run 22 grew
+the die, run 23 clocked a source staging bank 16.6 ps late, and run 24 went
+through the sign-off command's checks.
 
 Run 20 changed the clock tree and the order of the scan padding only
 (Core and fabric clock trees, Scan link hold in shift): it went through the
