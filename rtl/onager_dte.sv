@@ -443,4 +443,367 @@ module onager_dte #(
     .datapath_busy      (datapath_busy)
   );
 
+  // gather latency to output staging
+  // Simulation check of Onager-DTE interface, Rate and latency. Nothing but assertions reads
+  // these registers, so synthesis removes them.
+  //
+  // A slice waits for a line when it reads that line from source staging in the cycle after
+  // line_stored shows it, so it could not be issued before the line was stored and issued in the
+  // first cycle it could. Its dependency is the latest accepted line among those read by its
+  // message so far. A slice issued in the next cycle with the same dependency, and no message end
+  // between, continues the wait. Bytes of such slices are judged at their first write into output
+  // staging, if pkt_ready was high in every cycle from the acceptance on. The bound grows by one
+  // for each further packet line that the same gather line reaches, and by one for the bytes and
+  // line of a message that ends with a range error. These rules rest on the sequencer issuing a
+  // slice in the cycle that line_stored rises and registering its window read once.
+  localparam int LATENCY_BOUND = 10;
+
+  logic        latency_reset_n;
+  logic        latency_enable;
+  logic [31:0] latency_cycle;
+
+  always_ff @(posedge core_clock_group[0]) begin
+    latency_reset_n <= core_reset_n;
+  end
+
+  assign latency_enable = latency_reset_n && !test_mode;
+
+  always_ff @(posedge core_clock_group[0]) begin
+    if (!latency_enable) begin
+      latency_cycle <= 32'd0;
+    end else begin
+      latency_cycle <= latency_cycle + 32'd1;
+    end
+  end
+
+  // acceptance stamps by message and line
+  logic [15:0] accept_message;
+  logic [15:0] accept_line;
+  logic [3:0]  accept_write;
+  logic [15:0] accept_tag_message [16];
+  logic [15:0] accept_tag_line [16];
+  logic [31:0] accept_cycle [16];
+  logic        accept_valid [16];
+
+  always_ff @(posedge core_clock_group[0]) begin
+    if (!latency_enable) begin
+      accept_message <= 16'd0;
+      accept_line <= 16'd0;
+      accept_write <= 4'd0;
+      for (int i = 0; i < 16; i++) begin
+        accept_valid[i] <= 1'b0;
+      end
+    end else if (gin_valid && gin_ready) begin
+      accept_valid[accept_write] <= 1'b1;
+      accept_tag_message[accept_write] <= accept_message;
+      accept_tag_line[accept_write] <= accept_line;
+      accept_cycle[accept_write] <= latency_cycle;
+      accept_write <= accept_write + 4'd1;
+      if (gin_last) begin
+        accept_message <= accept_message + 16'd1;
+        accept_line <= 16'd0;
+      end else if (accept_line != 16'hFFFF) begin
+        accept_line <= accept_line + 16'd1;
+      end
+    end
+  end
+
+  // Stored lines are a prefix of the lines of their message, and the rest are dropped, so a
+  // stored line is found by its message and its place among the stored lines.
+  logic [15:0] store_message;
+  logic [15:0] store_line;
+  logic [7:0]  store_slot;
+  logic        store_found;
+  logic [31:0] store_cycle;
+  logic [31:0] slot_accept_cycle [256];
+  logic        slot_clear [256];
+  logic [31:0] visible_cycle;
+  logic        visible;
+  logic [7:0]  visible_slot;
+  logic        read_first_low;
+  logic        read_first_high;
+  logic [1:0]  hold_count;
+  logic [1:0]  stored_holds;
+
+  always_comb begin
+    store_found = 1'b0;
+    store_cycle = 32'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (accept_valid[i] && (accept_tag_message[i] == store_message) && (accept_tag_line[i] == store_line)) begin
+        store_found = 1'b1;
+        store_cycle = accept_cycle[i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clock_group[0]) begin
+    if (!latency_enable) begin
+      store_message <= 16'd0;
+      store_line <= 16'd0;
+      store_slot <= 8'd0;
+      visible <= 1'b0;
+      visible_cycle <= 32'd0;
+      hold_count <= 2'd0;
+    end else begin
+      if (line_stored) begin
+        slot_accept_cycle[store_slot] <= store_cycle;
+        slot_clear[store_slot] <= (visible_cycle <= store_cycle + 32'd1) && (stored_holds <= 2'd1);
+        visible_cycle <= latency_cycle;
+        store_slot <= store_slot + 8'd1;
+      end
+      if (message_closed) begin
+        store_message <= store_message + 16'd1;
+        store_line <= 16'd0;
+      end else if (line_stored) begin
+        store_line <= store_line + 16'd1;
+      end
+      visible <= line_stored;
+      visible_slot <= store_slot;
+      if (write_valid && write_taken) begin
+        hold_count <= 2'd0;
+        stored_holds <= hold_count;
+      end else if (write_valid && (hold_count != 2'd3)) begin
+        hold_count <= hold_count + 2'd1;
+      end
+    end
+  end
+
+  // a waiting slice reads its line in the cycle after line_stored
+  assign read_first_low = window_read_low && visible && (window_slot == visible_slot);
+  assign read_first_high = window_read_high && visible && (8'(window_slot + 8'd1) == visible_slot);
+
+  // window copy, loaded in the same cycles as the window registers
+  logic        load_low;
+  logic        load_high;
+  logic        shift_low;
+  logic [31:0] pending_low_cycle;
+  logic [31:0] pending_high_cycle;
+  logic        pending_low_waited;
+  logic        pending_high_waited;
+  logic [31:0] window_low_cycle;
+  logic [31:0] window_high_cycle;
+  logic        window_low_waited;
+  logic        window_high_waited;
+
+  always_ff @(posedge core_clock_group[1]) begin
+    if (!latency_enable) begin
+      load_low <= 1'b0;
+      load_high <= 1'b0;
+      shift_low <= 1'b0;
+      window_low_waited <= 1'b0;
+      window_high_waited <= 1'b0;
+    end else begin
+      load_low <= window_read_low;
+      load_high <= window_read_high;
+      shift_low <= window_advance;
+      pending_low_cycle <= slot_accept_cycle[window_slot];
+      pending_high_cycle <= slot_accept_cycle[8'(window_slot + 8'd1)];
+      pending_low_waited <= read_first_low && slot_clear[window_slot];
+      pending_high_waited <= read_first_high && slot_clear[8'(window_slot + 8'd1)];
+      if (load_low) begin
+        window_low_cycle <= pending_low_cycle;
+        window_low_waited <= pending_low_waited;
+      end else if (shift_low) begin
+        window_low_cycle <= window_high_cycle;
+        window_low_waited <= window_high_waited && !select_valid;
+      end else if (select_valid) begin
+        window_low_waited <= 1'b0;
+      end
+      if (load_high) begin
+        window_high_cycle <= pending_high_cycle;
+        window_high_waited <= pending_high_waited;
+      end else if (select_valid) begin
+        window_high_waited <= 1'b0;
+      end
+    end
+  end
+
+  // slice dependency and wait
+  logic        slice_high;
+  logic [31:0] slice_cycle;
+  logic        slice_waited;
+  logic        slice_continues;
+  logic        slice_judged;
+  logic [31:0] message_cycle;
+  logic        previous_select;
+  logic        previous_judged;
+  logic        previous_end;
+  logic        previous_full;
+  logic [31:0] previous_cycle;
+
+  always_comb begin
+    slice_high = 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      if (6'(k) < select_count) begin
+        slice_high = slice_high || (byte_select[k * 6 +: 6] >= 6'd32)
+                     || ((drop_length != 3'd0) && ((7'(range_select[k * 6 +: 6]) + 7'(drop_length)) >= 7'd32));
+      end
+    end
+    slice_cycle = message_cycle;
+    if ((select_count != 6'd0) && (window_low_cycle > slice_cycle)) begin
+      slice_cycle = window_low_cycle;
+    end
+    if (slice_high && (window_high_cycle > slice_cycle)) begin
+      slice_cycle = window_high_cycle;
+    end
+  end
+
+  assign slice_waited = (select_count != 6'd0)
+                        && ((window_low_waited && (window_low_cycle == slice_cycle))
+                            || (slice_high && window_high_waited && (window_high_cycle == slice_cycle)));
+  assign slice_continues = previous_select && previous_judged && previous_full && !previous_end
+                           && (previous_cycle == slice_cycle);
+  assign slice_judged = slice_waited || slice_continues;
+
+  always_ff @(posedge core_clock_group[2]) begin
+    if (!latency_enable) begin
+      message_cycle <= 32'd0;
+      previous_select <= 1'b0;
+      previous_judged <= 1'b0;
+      previous_end <= 1'b0;
+      previous_full <= 1'b0;
+      previous_cycle <= 32'd0;
+    end else begin
+      previous_select <= select_valid;
+      if (select_valid) begin
+        message_cycle <= (select_last || select_error) ? 32'd0 : slice_cycle;
+        previous_judged <= slice_judged;
+        previous_end <= select_last || select_error;
+        previous_full <= (select_count == 6'd32);
+        previous_cycle <= slice_cycle;
+      end
+    end
+  end
+
+  // slices in order through the crossbar and the lanes
+  logic [1:0]  flight_write;
+  logic [1:0]  flight_read;
+  logic [2:0]  flight_count;
+  logic        flight_judged [4];
+  logic [31:0] flight_cycle [4];
+
+  always_ff @(posedge core_clock_group[3]) begin
+    if (!latency_enable) begin
+      flight_write <= 2'd0;
+      flight_read <= 2'd0;
+      flight_count <= 3'd0;
+    end else begin
+      if (select_valid) begin
+        flight_judged[flight_write] <= slice_judged;
+        flight_cycle[flight_write] <= slice_cycle;
+        flight_write <= flight_write + 2'd1;
+      end
+      if (convert_valid) begin
+        flight_read <= flight_read + 2'd1;
+      end
+      flight_count <= flight_count + {2'd0, select_valid} - {2'd0, convert_valid};
+    end
+  end
+
+  // bytes waiting in the packer's two line buffers
+  logic [4:0]  pack_fill;
+  logic [7:0]  pack_line;
+  logic [6:0]  pack_total;
+  logic [31:0] run_cycle;
+  logic [7:0]  run_line;
+  logic [31:0] arrive_base;
+  logic [7:0]  arrive_first_line;
+  logic        unwritten [2];
+  logic [31:0] unwritten_cycle [2];
+  logic [31:0] unwritten_base [2];
+  logic        written;
+  logic        written_judged;
+  logic [31:0] written_latency;
+  logic [31:0] latency_worst;
+  logic [31:0] ready_low_cycle;
+  logic        arrive_judged;
+
+  assign pack_total = {2'd0, pack_fill} + {1'b0, convert_count};
+  assign arrive_judged = convert_valid && flight_judged[flight_read] && (convert_count != 6'd0);
+  assign arrive_first_line = (flight_cycle[flight_read] == run_cycle) ? run_line : pack_line;
+  assign arrive_base = flight_cycle[flight_read] + {31'd0, convert_error};
+  assign written = pack_write_valid && pack_write_taken;
+  assign written_judged = written && unwritten[pack_write_slot[0]]
+                          && (ready_low_cycle < unwritten_cycle[pack_write_slot[0]]);
+  assign written_latency = latency_cycle - unwritten_base[pack_write_slot[0]];
+
+  always_ff @(posedge core_clock_group[3]) begin
+    if (!latency_enable) begin
+      pack_fill <= 5'd0;
+      pack_line <= 8'd0;
+      run_cycle <= 32'd0;
+      run_line <= 8'd0;
+      unwritten[0] <= 1'b0;
+      unwritten[1] <= 1'b0;
+      latency_worst <= 32'd0;
+      ready_low_cycle <= latency_cycle;
+    end else begin
+      if (!pkt_ready) begin
+        ready_low_cycle <= latency_cycle;
+      end
+      if (written_judged && (written_latency > latency_worst)) begin
+        latency_worst <= written_latency;
+      end
+      if (written) begin
+        unwritten[pack_write_slot[0]] <= 1'b0;
+      end
+      if (convert_valid) begin
+        if (pack_total >= 7'd32) begin
+          pack_fill <= pack_total[4:0];
+        end else if (convert_last) begin
+          pack_fill <= 5'd0;
+        end else begin
+          pack_fill <= pack_total[4:0];
+        end
+        if ((pack_total >= 7'd32) || convert_last) begin
+          pack_line <= pack_line + 8'd1;
+        end
+      end
+      if (arrive_judged) begin
+        run_cycle <= flight_cycle[flight_read];
+        run_line <= arrive_first_line;
+        if (!unwritten[pack_line[0]] || (written && (pack_write_slot[0] == pack_line[0]))
+            || (arrive_base + 32'(pack_line - arrive_first_line) < unwritten_base[pack_line[0]])) begin
+          unwritten[pack_line[0]] <= 1'b1;
+          unwritten_cycle[pack_line[0]] <= flight_cycle[flight_read];
+          unwritten_base[pack_line[0]] <= arrive_base + 32'(pack_line - arrive_first_line);
+        end
+        if (pack_total > 7'd32) begin
+          unwritten[!pack_line[0]] <= 1'b1;
+          unwritten_cycle[!pack_line[0]] <= flight_cycle[flight_read];
+          unwritten_base[!pack_line[0]] <= arrive_base + 32'(pack_line - arrive_first_line) + 32'd1;
+        end
+      end else if (convert_valid && convert_error && unwritten[pack_line[0]]
+                   && !(written && (pack_write_slot[0] == pack_line[0]))) begin
+        unwritten_base[pack_line[0]] <= unwritten_base[pack_line[0]] + 32'd1;
+      end
+    end
+  end
+
+  latency_line_stamped: assert property (@(posedge core_clock_group[0]) disable iff (latency_enable !== 1'b1)
+    line_stored |-> store_found)
+    else $error("latency check: line stored in slot %0d has no acceptance stamp", store_slot);
+
+  latency_slices_in_order: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
+    convert_valid |-> flight_count != 3'd0)
+    else $error("latency check: a converted slice without a selected one");
+
+  latency_packer_line: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
+    pack_write_valid && !pack_write_final |-> pack_write_slot == pack_line)
+    else $error("latency check: partial write of slot %0d while the packer fills line %0d", pack_write_slot, pack_line);
+
+  latency_to_staging: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
+    written_judged |-> written_latency <= 32'(LATENCY_BOUND))
+    else $error("latency check: output staging slot %0d written %0d cycles after the gather line accepted in cycle %0d, bound %0d",
+                pack_write_slot, written_latency, unwritten_cycle[pack_write_slot[0]], LATENCY_BOUND);
+
+  // each new worst figure is printed for the run record
+  always_ff @(posedge core_clock_group[3]) begin
+    if ((latency_enable === 1'b1) && written_judged && (written_latency > latency_worst)) begin
+      latency_worst_report: assert (written_latency <= 32'(LATENCY_BOUND))
+        $display("latency check: worst %0d cycles from a gather line to output staging, bound %0d",
+                 written_latency, LATENCY_BOUND);
+    end
+  end
+
 endmodule
