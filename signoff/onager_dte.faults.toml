@@ -79,3 +79,8 @@ says = "FAIL fabric_reset seed 1: BENCH FAIL"
 patch = "tests/cases/link_faults/fabric_acts_in_first_quiet_cycle.patch"
 command = "make regression REGRESSION_SETTLE=1 REGRESSION_TESTS=core_reset:1 REGRESSION_JOBS=1"
 says = "FAIL core_reset seed 1: BENCH FAIL"
+
+# output staging written one cycle late, caught only with both bank conflicts
+[[fault]]
+patch = "tests/cases/faults/staging_write_one_cycle_late.patch"
+fails = "bench:run/test=latency"
