@@ -196,7 +196,7 @@ module onager_dte_tb;
 
   // packet port back-pressure
 
-  typedef enum {READY_ALWAYS, READY_RANDOM, READY_SHORT_LOWS} ready_mode_t;
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_SHORT_LOWS, READY_LOW} ready_mode_t;
 
   ready_mode_t ready_mode;
   int ready_percent;
@@ -218,6 +218,7 @@ module onager_dte_tb;
         ready_run--;
         pkt_ready = ready_level;
       end
+      READY_LOW: pkt_ready = 0;
       default: pkt_ready = 1;
     endcase
   end

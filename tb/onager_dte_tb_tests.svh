@@ -780,6 +780,41 @@
 
       latency_check = 0;
       $display("latency: worst %0d cycles from the last gather line to the packet line", latency_worst);
+      both_bank_conflicts();
+    endtask
+
+    // A waiting line meets both bank conflicts. Line 4 is accepted three cycles after line 3, so
+    // its write into source staging meets the window read of line 0 in the same bank. Reads of
+    // lines 2 and 1 follow, so the waiting slice of line 4 reaches the packer one cycle after the
+    // slice of line 1, and a last field keeps its packet line partial. Output staging meanwhile
+    // reads packet lines left there by back-pressure, and each of the four phases of pkt_ready
+    // puts another bank under that read, so in one of them the two partial writes meet it. The
+    // port bound is not checked here, because the line waits behind the earlier packet lines.
+    task automatic both_bank_conflicts();
+      message_plan plan;
+      logic [63:0] backlog[$];
+      logic [63:0] conflicts[$];
+      // one element each from lines 3, 0, 2, 1, 4 and 0
+      int offsets[6] = '{96, 0, 64, 52, 128, 8};
+
+      backlog.push_back(make_field(0, 4, 4, 0, 0, 192, 4));
+      foreach (offsets[f]) conflicts.push_back(make_field(offsets[f], 4, 4, 0, 0, 1, 4));
+      write_entry(4, backlog[0]);
+      foreach (conflicts[f]) write_entry(5 + f, conflicts[f]);
+
+      for (int phase = 0; phase < 4; phase++) begin
+        ready_mode = READY_LOW;
+        plan = fixed_message(4, backlog, 1, 0, 0, 24);
+        send_plan(plan);
+        wait_core(60);
+        plan = fixed_message(5, conflicts, 1, 0, 0, 0);
+        fill_lines(plan, 5, 0, 0, 0);
+        plan.line_gaps[4] = 2;
+        send_waiting(plan);
+        wait_core(phase);
+        ready_mode = READY_ALWAYS;
+        wait_idle(2000);
+      end
     endtask
 
     task automatic test_table();
