@@ -714,6 +714,7 @@ module onager_dte #(
   logic        written;
   logic        written_judged;
   logic [31:0] written_latency;
+  logic [31:0] written_accept_cycle;
   logic [31:0] latency_worst;
   logic [31:0] ready_low_cycle;
   logic        arrive_judged;
@@ -726,6 +727,7 @@ module onager_dte #(
   assign written_judged = written && unwritten[pack_write_slot[0]]
                           && (ready_low_cycle < unwritten_cycle[pack_write_slot[0]]);
   assign written_latency = latency_cycle - unwritten_base[pack_write_slot[0]];
+  assign written_accept_cycle = unwritten_cycle[pack_write_slot[0]];
 
   always_ff @(posedge core_clock_group[3]) begin
     if (!latency_enable) begin
@@ -782,7 +784,7 @@ module onager_dte #(
 
   latency_line_stamped: assert property (@(posedge core_clock_group[0]) disable iff (latency_enable !== 1'b1)
     line_stored |-> store_found)
-    else $error("latency check: line stored in slot %0d has no acceptance stamp", store_slot);
+    else $error("latency check: line stored in slot %0d has no acceptance stamp", $sampled(store_slot));
 
   latency_slices_in_order: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
     convert_valid |-> flight_count != 3'd0)
@@ -790,12 +792,13 @@ module onager_dte #(
 
   latency_packer_line: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
     pack_write_valid && !pack_write_final |-> pack_write_slot == pack_line)
-    else $error("latency check: partial write of slot %0d while the packer fills line %0d", pack_write_slot, pack_line);
+    else $error("latency check: partial write of slot %0d while the packer fills line %0d", $sampled(pack_write_slot),
+                $sampled(pack_line));
 
   latency_to_staging: assert property (@(posedge core_clock_group[3]) disable iff (latency_enable !== 1'b1)
     written_judged |-> written_latency <= 32'(LATENCY_BOUND))
     else $error("latency check: output staging slot %0d written %0d cycles after the gather line accepted in cycle %0d, bound %0d",
-                pack_write_slot, written_latency, unwritten_cycle[pack_write_slot[0]], LATENCY_BOUND);
+                $sampled(pack_write_slot), $sampled(written_latency), $sampled(written_accept_cycle), LATENCY_BOUND);
 
   // each new worst figure is printed for the run record
   always_ff @(posedge core_clock_group[3]) begin
