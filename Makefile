@@ -77,12 +77,53 @@ bump-sources: $(PNR_DIR)/floorplan.odb
 CHECK_CASES := check-floorplan-case clock-report-case group-edges-case vt-share-case shift-sim-case \
   reset-x-check-case reset-x-short-power-up handoff-case equivalence-case eco-case \
   regression-case regression-late-case regression-quiet-case regression-settle-case regression-netlist-case \
-  mutant-proof-case count-bound-case
+  mutant-proof-case count-bound-case latency-check-case
 
 check-cases:
 	failed=""; \
 	for case in $(CHECK_CASES); do $(MAKE) $$case || failed="$$failed $$case"; done; \
 	test -z "$$failed" || { echo "check-cases: failed:$$failed"; exit 1; }
+
+# The latency check in the top module must fail the latency run for each
+# packer fault of DR-2 and DR-16 and for the late staging write, with its own
+# message. packer_bytes_written would stop the packer faults first, so it is
+# taken out of every faulty copy. The sources as they are must pass the same
+# run at 10 cycles, which only the case with both bank conflicts reaches.
+LATENCY_CASE_DIR := build/latency_case
+LATENCY_CASE_FAULTS := packer_holds_partial_line packer_writes_partial_line_when_idle staging_write_one_cycle_late
+LATENCY_CASE_MESSAGE := latency check: output staging slot [0-9]* written [0-9]* cycles after the gather line
+LATENCY_CASE_WORST := latency check: worst 10 cycles from a gather line to output staging
+
+.PHONY: latency-check-case
+
+latency-check-case:
+	$(check_sources)
+	$(check_bench_simulator)
+	rm -rf $(LATENCY_CASE_DIR)
+	set -e; for fault in none $(LATENCY_CASE_FAULTS); do \
+	  dir=$(LATENCY_CASE_DIR)/$$fault; mkdir -p $$dir/sources; cp -r rtl tb $$dir/sources/; \
+	  if test $$fault != none; then \
+	    patch -s -d $$dir/sources -p1 < tests/cases/faults/$$fault.patch; \
+	    grep -q 'packer_bytes_written: assert' $$dir/sources/rtl/funnel_packer.sv; \
+	    sed -i '/packer_bytes_written: assert/,/);/d' $$dir/sources/rtl/funnel_packer.sv; \
+	    if grep -q packer_bytes_written $$dir/sources/rtl/funnel_packer.sv; then \
+	      echo "latency-check-case: packer_bytes_written is still in the $$fault copy"; exit 1; fi; \
+	  fi; \
+	  printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(addprefix $$dir/sources/,$(RTL_FILES) $(TB_FILES)) > $$dir/bench.f; \
+	  if $(REGRESSION) --seeds 1 --out $$dir/runs \
+	       --command "$(BENCH_SIMULATE) -I$$dir/sources/tb -f $$dir/bench.f --top onager_dte_tb" latency > $$dir/summary.log; \
+	  then status=pass; else status=fail; fi; \
+	  if test $$fault = none; then \
+	    test $$status = pass || { echo "latency-check-case: the latency run fails on the sources"; exit 1; }; \
+	    grep -q "$(LATENCY_CASE_WORST)" $$dir/runs/latency/seed1.log \
+	      || { echo "latency-check-case: the sources never reach 10 cycles"; exit 1; }; \
+	    echo "latency-check-case: sources pass at 10 cycles"; \
+	  else \
+	    test $$status = fail || { echo "latency-check-case: $$fault passes the latency run"; exit 1; }; \
+	    grep -m 1 "$(LATENCY_CASE_MESSAGE)" $$dir/runs/latency/seed1.log \
+	      || { echo "latency-check-case: $$fault fails the latency run without the latency check"; exit 1; }; \
+	  fi; \
+	done
 
 # The packer's fill-test mutant, which sign-off's mutant check leaves
 # undecided, is proved equal to the RTL from reset, with the converter
