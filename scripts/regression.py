@@ -47,6 +47,15 @@ def judge(log_path, status):
     return None
 
 
+# the latency check in the top module prints each new worst figure of a run
+LATENCY_WORST = re.compile(r"latency check: worst (\d+) cycles from a gather line to output staging")
+
+
+def latency_worst(log_path):
+    figures = [int(value) for value in LATENCY_WORST.findall(log_path.read_text(errors="replace"))]
+    return max(figures) if figures else None
+
+
 def run_one(command, out_dir, test, seed, timeout):
     log_path = out_dir / test / f"seed{seed}.log"
     arguments = command + [f"+test={test}", f"+seed={seed}"]
@@ -56,8 +65,8 @@ def run_one(command, out_dir, test, seed, timeout):
         try:
             status = subprocess.run(arguments, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            return test, seed, f"killed after {timeout} s"
-    return test, seed, judge(log_path, status)
+            return test, seed, f"killed after {timeout} s", latency_worst(log_path)
+    return test, seed, judge(log_path, status), latency_worst(log_path)
 
 
 def main():
@@ -88,16 +97,25 @@ def main():
 
     if arguments.each:
         label = f"{arguments.label} " if arguments.label else ""
-        for test, seed, reason in results:
+        for test, seed, reason, _ in results:
             print(f"FAIL {label}{test} seed {seed}: {reason}" if reason else f"PASS {label}{test} seed {seed}")
 
     # summary
-    lines = [f"{'test':<16}{'runs':>7}{'passed':>8}  failing seeds"]
+    lines = [f"{'test':<16}{'runs':>7}{'passed':>8}{'latency':>9}  failing seeds"]
     for test, seeds in plan:
-        failed = sorted(seed for name, seed, reason in results if name == test and reason)
+        failed = sorted(seed for name, seed, reason, _ in results if name == test and reason)
         shown = " ".join(str(seed) for seed in failed[:20]) + (" ..." if len(failed) > 20 else "")
-        lines.append(f"{test:<16}{len(seeds):>7}{len(seeds) - len(failed):>8}  {shown}")
-    failures = [(test, seed, reason) for test, seed, reason in results if reason]
+        figures = [worst for name, _, _, worst in results if name == test and worst is not None]
+        worst = str(max(figures)) if figures else "-"
+        lines.append(f"{test:<16}{len(seeds):>7}{len(seeds) - len(failed):>8}{worst:>9}  {shown}")
+    judged = [(worst, test, seed) for test, seed, _, worst in results if worst is not None]
+    if judged:
+        worst, test, seed = max(judged, key=lambda item: (item[0], -item[2]))
+        lines.append(f"LATENCY worst {worst} cycles to output staging, in {test} seed {seed}, "
+                     f"{len(judged)} of {len(results)} runs judged")
+    else:
+        lines.append(f"LATENCY no write judged in {len(results)} runs")
+    failures = [(test, seed, reason) for test, seed, reason, _ in results if reason]
     for test, seed, reason in sorted(failures)[:50]:
         lines.append(f"FAIL {test} seed {seed}: {reason}")
     verdict = "REGRESSION FAIL" if failures else "REGRESSION PASS"
