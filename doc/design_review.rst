@@ -23,7 +23,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - With 2-byte fields widened to 4 bytes the engine takes 16 source bytes a cycle while the DMA sends 32, so line k waits 9 + k cycles, and a bound counted from arrival cannot be met. A packer that holds a partial line adds the wait for later data.
      - serious
      - The bound counts from the acceptance of the last gather line a byte depends on, while the sequencer waits for data and the packet port does not push back. The packer writes incomplete lines to output staging, under the rule of DR-16.
-     - ``+test=latency`` (one idle cycle on ``gin_valid``, a 16-byte fill offset), with the 14-cycle check at the port. The latency check to output staging (Onager-DTE architecture, Latency) in every run.
+     - ``+test=latency`` (one idle cycle on ``gin_valid``, a 16-byte fill offset, a waiting line with both bank conflicts at exactly 10 cycles), with the 14-cycle check at the port. The latency check to output staging (Onager-DTE architecture, Latency) in every run, and ``make latency-check-case``.
      - passes (bench and its assertion, sign-off runs 1 to 7)
    * - DR-3
      - Signed narrowing from 4 to 2 bytes. +32768 and -32769 raise the same overflow flag, and the kept bytes (0x8000, 0x7FFF) have the wrong sign, so both saturate the wrong way. The dropped bytes are not among the 32 crossbar outputs.
@@ -107,7 +107,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - Sparse data arriving every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte in every cycle. A packer that writes its incomplete line only in a cycle without new bytes holds byte 0 for 32 cycles, beyond the 10-cycle bound.
      - serious
      - The packer writes its incomplete line once after each change, even while bytes keep arriving, and a read of the same output bank delays that write by at most one cycle.
-     - ``+test=latency``, sparse case, with the final line at the port within 14 cycles. The latency check to output staging, and the RTL assertion that no byte stays in the packer more than one cycle after a change.
+     - ``+test=latency``, sparse case, with the final line at the port within 14 cycles. The latency check to output staging, the RTL assertion that no byte stays in the packer more than one cycle after a change, and ``make latency-check-case``.
      - passes (bench and its assertion, sign-off runs 1 to 7)
    * - DR-17
      - The two resets are released at different times, for example the core reset 30 ns before the fabric reset. In the first form of the DR-15 fix (one ready level each way and a four-state link machine) the core side sees the fabric's level low and moves to ARM, and the fabric side then starts in DOWN and sees the core's level already high. DOWN waits for a low level and ARM for a high one, so both sides wait for ever and every AHB access gets ERROR. A search of both clocks with late-resolving synchronizers also found an access carried out twice. Found while the link was written down and designed.
@@ -142,15 +142,15 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
    * - DR-2
      - the packer writes a line only once it is complete
      - ``latency``
-     - the RTL assertion that no byte stays in the packer, and without it the latency check (11 cycles)
+     - the RTL assertion that no byte stays in the packer, and without it the latency check (11 cycles, ``make latency-check-case``)
    * - DR-16
      - the packer writes its incomplete line only in a cycle without new bytes
      - ``latency``
-     - the RTL assertion that no byte stays in the packer, and without it the latency check (39 cycles)
+     - the RTL assertion that no byte stays in the packer, and without it the latency check (39 cycles, ``make latency-check-case``)
    * - DR-2
      - every write into output staging lands one cycle late
      - ``latency``
-     - not caught yet: no run has a waiting line with both bank conflicts, so the worst is 10 cycles
+     - the latency check, 11 cycles for the waiting line with both bank conflicts
    * - DR-3
      - the saturation direction comes from the sign of the kept bytes
      - ``conversion``
@@ -204,6 +204,6 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
      - ``core_reset`` under the late settle
      - a read in flight through a core reset returns the previous read's data (the ``ID`` value)
 
-The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. With the two quiet-cycle faults it caught 16 of 16, first at commit dcb9139 in a run of the checks ``lock``, ``design``, ``bench`` and ``faults`` alone, then in release run 16 (the run record Sign-off runs). Three weaknesses remain. The packer faults of DR-2 and DR-16 are not caught by the testbench's own 14-cycle check at the packet port, which sees complete lines alone, and the fault that writes output staging one cycle late passes every run. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault. The quiet-cycle faults of DR-15 are caught only by the faults check's own command, as the next paragraph explains.
+The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. With the two quiet-cycle faults it caught 16 of 16, first at commit dcb9139 in a run of the checks ``lock``, ``design``, ``bench`` and ``faults`` alone, then in release run 16 (the run record Sign-off runs). The fault that writes output staging one cycle late was added later, and fails the latency run since that run gained its case with both bank conflicts. Before the case it passed every run, because a fault of one cycle exceeds the bound only where both conflicts meet. Three weaknesses remain. The packer faults of DR-2 and DR-16 are not caught by the testbench's own 14-cycle check at the packet port, which sees complete lines alone. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault. The quiet-cycle faults of DR-15 are caught only by the faults check's own command, as the next paragraph explains.
 
 The two quiet cycles of the DR-15 link matter only where a toggle passes its synchronizer a cycle before the other side's reset request, which zero-delay simulation never shows, because both change in one edge and every synchronizer settles in a fixed cycle. Their faults therefore pass every sign-off testbench run. That testbench may not reach inside the design (sign-off's design check, which also keeps it running on netlists), so a late synchronizer cannot be modelled there. The faults check catches them with its own command instead: ``make regression REGRESSION_SETTLE=1`` at seed 1 runs the same testbench under ``tb/onager_dte_settle_tb.sv``, which holds every rising reset request for one edge at the first stage of the synchronizer on the other side, as a stage that goes metastable and settles to the old value. The RTL synchronizer is kept, and no change is taken more than one cycle late. A core side that acts in its first quiet cycle then fails ``fabric_reset`` and an AHB side that does fails ``core_reset``, and with the force and release of the first stage taken out both pass (the run record Testbench regression). ``make regression-quiet-case`` shows the same faults with the regression's synchronizer model, which takes changes a cycle late at random, in some of 100 seeds. The core-side fault passed every run until the reset runs gained their steps after an odd access count, because a reset after an even count clears toggles that are already zero.
