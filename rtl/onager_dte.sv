@@ -502,7 +502,7 @@ module onager_dte #(
       if (gin_last) begin
         accept_message <= accept_message + 16'd1;
         accept_line <= 16'd0;
-      end else if (accept_line != 16'hFFFF) begin
+      end else begin
         accept_line <= accept_line + 16'd1;
       end
     end
