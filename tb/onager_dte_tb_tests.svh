@@ -1461,10 +1461,10 @@
       wait_idle(8000);
 
       // field 1 steps back after a slow walk
-      // Field 0 takes four cycles a line, and the next message's 256 lines come in at full rate
+      // Field 0 reads 16 elements a line, and the next message's 256 lines come in at full rate
       // meanwhile. Source staging is full before field 1 reads lines 0 to 71 again, and those
       // lines must still be held.
-      slow_walk.push_back(make_field(0, 1, 1, 0, 0, 288, 8));
+      slow_walk.push_back(make_field(0, 1, 1, 0, 0, 1152, 2));
       slow_walk.push_back(make_field(0, 4, 4, 0, 0, 576, 4));
       foreach (slow_walk[f]) write_entry(10 + f, slow_walk[f]);
       filling.push_back(make_field(0, 4, 4, 0, 0, 2048, 4));
