@@ -91,7 +91,11 @@ module onager_dte_tb;
   longint core_edges;
   longint fabric_edges;
   always @(posedge core_clk) core_edges++;
-  always @(posedge hclk) fabric_edges++;
+  realtime fabric_edge_time;
+  always @(posedge hclk) begin
+    fabric_edges++;
+    fabric_edge_time = $realtime;
+  end
 
   // the case in progress, named in every failure
   string case_name;

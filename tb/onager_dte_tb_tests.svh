@@ -1046,6 +1046,21 @@
       wait_idle(6000);
     endtask
 
+    // returns one core tick before the tick at which core_reset_pulse drives the reset, chosen so
+    // that the first rising edge to sample it lies in the given eighth of the hclk period
+    task automatic core_tick_before_phase(int eighth);
+      realtime first_edge;
+      realtime phase;
+      for (int c = 0; c < 200; c++) begin
+        core_tick();
+        first_edge = $realtime + core_period + 3 * core_period / 8;
+        phase = first_edge - fabric_edge_time;
+        while (phase >= fabric_period) phase -= fabric_period;
+        if (phase >= eighth * fabric_period / 8 && phase < (eighth + 1) * fabric_period / 8) return;
+      end
+      fail($sformatf("bench: no core edge in eighth %0d of the hclk period", eighth));
+    endtask
+
     // with write_during set, a write to CTRL is made in the middle of the reset
     task automatic fabric_reset_pulse(int cycles, bit write_during = 0);
       ahb_result_t result;
@@ -1248,6 +1263,27 @@
       check_after_core_reset(107, 0);
       write_register(ADDRESS_CTRL, 32'h1);
       wait_idle(6000);
+
+      // Short resets in each eighth of the hclk period, after an even and an odd count, each
+      // followed by a CTRL write in the first cycle. The AHB side can launch that write before it
+      // sees the core's reset request, so a core that came up before the request was acknowledged
+      // would carry out a write answered with ERROR, or take the toggle left by the write before
+      // the reset as a new request.
+      for (int eighth = 0; eighth < 8; eighth++) begin
+        for (int odd = 0; odd < 2; odd++) begin
+          make_parity(odd == 0);
+          write_register(ADDRESS_CTRL, 32'h3);
+          core_tick_before_phase(eighth);
+          core_reset_pulse(3, 0);
+          ahb_write(ADDRESS_CTRL, 32'h1, result);
+          wait_link();
+          read_register(ADDRESS_CTRL, value);
+          if (value !== (result.error ? 32'h0 : 32'h1))
+            fail($sformatf("CTRL reads %h after a reset in hclk eighth %0d, %0s count, write answered with %s",
+                           value, eighth, odd ? "odd" : "even", result.error ? "ERROR" : "OKAY"));
+        end
+      end
+      write_register(ADDRESS_CTRL, 32'h1);
 
       // packet queue full with pkt_ready low when the reset lands
       queue_traffic(8);
