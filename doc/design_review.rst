@@ -101,7 +101,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A core reset of three cycles ends before the AHB side sees the core's ready level low, or the AHB side clears its request toggle one ``hclk`` edge late. The core then sees a request against its own cleared toggle and repeats the last access, and a stray acknowledge can end a later read with stale data. After a fabric reset alone, the cleared request toggle can pass its synchronizer one cycle before the fabric's ready level falls.
      - serious
      - Each side sends a reset request and a reset acknowledge through synchronizers that are not reset. A side is up only when neither request is seen, holds its toggle at zero otherwise, and acts on a toggle change only after two consecutive cycles with no request from the other side (Onager-DTE architecture, Link between the domains).
-     - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset. ``+test=fabric_reset`` with the same structure. For each quiet cycle, the faults check with the reset run under a late settle of the reset requests (``make regression-settle-case``), and ``make regression-quiet-case``.
+     - ``+test=core_reset`` with a reset of exactly three core cycles, after odd and even access counts and in the middle of an access, then an access in the first cycle after the reset, and the same short reset with a ``CTRL`` write in the first cycle in each eighth of the ``hclk`` period. ``+test=fabric_reset`` with the same structure. For each quiet cycle, the faults check with the reset run under a late settle of the reset requests (``make regression-settle-case``), and ``make regression-quiet-case``.
      - passes (bench, sign-off runs 1 to 7, regression, faults check of sign-off run 16)
    * - DR-16
      - Sparse data arriving every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte in every cycle. A packer that writes its incomplete line only in a cycle without new bytes holds byte 0 for 32 cycles, beyond the 10-cycle bound.
@@ -190,7 +190,7 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
    * - DR-15
      - each side drops its reset request when its own reset ends, without the peer's acknowledge
      - ``core_reset``
-     - not caught since the sequencer takes two chunks a cycle (commit 1c17a00). Before that, the core repeated the last ``CTRL`` write, so ``dsc_ready`` was high while ``CTRL.ENABLE`` was clear
+     - in the reset swept over the phase of ``hclk``, the core comes up before the AHB side has seen its request and carries out the ``CTRL`` write of the first cycle, which the AHB side then answers with ERROR, so ``CTRL`` reads 1 where 0 is expected
    * - DR-17
      - a side echoes the peer's reset request only while it requests itself
      - ``fabric_reset``
@@ -204,6 +204,6 @@ Each fix that lives in the RTL is also planted back, as a patch that brings the 
      - ``core_reset`` under the late settle
      - a read in flight through a core reset returns the previous read's data (the ``ID`` value)
 
-The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. With the two quiet-cycle faults it caught 16 of 16, first at commit dcb9139 in a run of the checks ``lock``, ``design``, ``bench`` and ``faults`` alone, then in release run 16 (the run record Sign-off runs). The fault that writes output staging one cycle late was added later, and fails the latency run since that run gained its case with both bank conflicts. Before the case it passed every run, because a fault of one cycle exceeds the bound only where both conflicts meet. In the faults check at commit d87affa, 15 of the 17 faults were caught. The freeing fault of DR-14 passed the range run, because the sequencer, which now takes two chunks a cycle, finished the slow walk of 4 elements a line before the next message filled source staging. The slow walk now reads 16 elements a line, and the faults check at commit 3c5234f caught 16 of 17. The fault of DR-15 that drops a reset request when its own reset ends passes the core_reset run since the same sequencer change, and stands in the pending list until that run is mended. Three further weaknesses remain. The packer faults of DR-2 and DR-16 are not caught by the testbench's own 14-cycle check at the packet port, which sees complete lines alone. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault. The quiet-cycle faults of DR-15 are caught only by the faults check's own command, as the next paragraph explains.
+The faults check ran with all 14 caught once the range run gained its slow-walk case, at commit 54a1e85. Before that case the freeing fault passed the range run, because no message was read slowly enough for the gather stream to get 256 lines ahead of it. With the two quiet-cycle faults it caught 16 of 16, first at commit dcb9139 in a run of the checks ``lock``, ``design``, ``bench`` and ``faults`` alone, then in release run 16 (the run record Sign-off runs). The fault that writes output staging one cycle late was added later, and fails the latency run since that run gained its case with both bank conflicts. Before the case it passed every run, because a fault of one cycle exceeds the bound only where both conflicts meet. In the faults check at commit d87affa, 15 of the 17 faults were caught. The freeing fault of DR-14 passed the range run, because the sequencer, which now takes two chunks a cycle, finished the slow walk of 4 elements a line before the next message filled source staging. The slow walk now reads 16 elements a line, and the faults check at commit 3c5234f caught 16 of 17. The fault of DR-15 that drops a reset request when its own reset ends passed the core_reset run at its default seed since the same sequencer change, and failed it at seeds 2 and 3. It shows only where the AHB side launches the access of the first cycle after a short core reset, or still holds the toggle of the access before it, while the core's request has not yet reached it, and that depends on the phase of ``hclk`` against ``core_clk`` at the reset. The faster sequencer had moved the short resets of the default seed to phases where the AHB side saw the request first. The core_reset run now repeats the short reset with a ``CTRL`` write in the first cycle in each eighth of the ``hclk`` period, after an even and an odd count, and the fault fails it at every seed from 1 to 200. The faults check at commit 59f594f caught all 17 faults. Three further weaknesses remain. The packer faults of DR-2 and DR-16 are not caught by the testbench's own 14-cycle check at the packet port, which sees complete lines alone. DR-7 to DR-12 and DR-18 rest on sign-off checks, layout and project scripts, and have no planted fault. The quiet-cycle faults of DR-15 are caught only by the faults check's own command, as the next paragraph explains.
 
 The two quiet cycles of the DR-15 link matter only where a toggle passes its synchronizer a cycle before the other side's reset request, which zero-delay simulation never shows, because both change in one edge and every synchronizer settles in a fixed cycle. Their faults therefore pass every sign-off testbench run. That testbench may not reach inside the design (sign-off's design check, which also keeps it running on netlists), so a late synchronizer cannot be modelled there. The faults check catches them with its own command instead: ``make regression REGRESSION_SETTLE=1`` at seed 1 runs the same testbench under ``tb/onager_dte_settle_tb.sv``, which holds every rising reset request for one edge at the first stage of the synchronizer on the other side, as a stage that goes metastable and settles to the old value. The RTL synchronizer is kept, and no change is taken more than one cycle late. A core side that acts in its first quiet cycle then fails ``fabric_reset`` and an AHB side that does fails ``core_reset``, and with the force and release of the first stage taken out both pass (the run record Testbench regression). ``make regression-quiet-case`` shows the same faults with the regression's synchronizer model, which takes changes a cycle late at random, in some of 100 seeds. The core-side fault passed every run until the reset runs gained their steps after an odd access count, because a reset after an even count clears toggles that are already zero.
