@@ -67,6 +67,11 @@ proc net_pins {net} {
 
 # The new routes can take back a few picoseconds that the repair won on its
 # estimates, so a second round repairs what the first leaves.
+# Slew and capacitance are repaired to 5% inside their limits, because the
+# router's extraction reads a little lower than sign-off's (a hold buffer
+# 0.8 ps over 320 ps in layout run 25).
+set eco_electrical_margin 5
+
 for {set round 1} {$round <= 2} {incr round} {
   # cells and pins before the repair
   set cells_before {}
@@ -86,9 +91,12 @@ for {set round 1} {$round <= 2} {incr round} {
   # repair would not give back.
   set keepouts [lift_keepouts]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # The hold buffers just added get the same slew and capacitance margin.
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
   # Only new and resized cells move, so the wires of the other cells stay.
   set locked {}
