@@ -48,6 +48,8 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 22   G        port nets dont-touch                    GDS          8.9 e     0.0       14.6 e   0         0    -       -
 23   G        core of the freeze                      clock tree   -         -         -        -         -    -       -
 24   G        macro clock taps up to 90 um away       GDS          6.9 e     0.0       15.0 e   0         0    81,889  24,099
+25   H        latency check in the RTL                GDS          5.2 e     0.0       5.1 e    0         0    -       -
+26   H        ECO slew and capacitance margin of 5%   GDS          5.2 e     0.0       5.1 e    0         0    82,233  24,074
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
@@ -119,7 +121,12 @@ Netlist G is the RTL with the mended descriptor sequencer (commits 1c17a00
 and 79a2a03), 47,891 cells. Runs 21 to 24 are described in Sequencer mend
 after the freeze: run 21 lost the port buffer of ``pkt_ready``, run 22 grew
 the die, run 23 clocked a source staging bank 16.6 ps late, and run 24 went
-through the sign-off command's checks.
+through the sign-off command's checks. Netlist H is the same RTL with the
+simulation check of the latency to output staging in ``rtl/onager_dte.sv``.
+Synthesis removes the check, but maps the rest to 47,967 cells instead of
+47,891. Run 25 met setup and hold, but sign-off found one hold buffer 0.8 ps
+over the slew limit, and run 26, with the ECO stage's margin, is the layout of
+release run 20.
 
 Run 20 changed the clock tree and the order of the scan padding only
 (Core and fabric clock trees, Scan link hold in shift): it went through the

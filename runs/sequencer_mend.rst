@@ -70,15 +70,15 @@ Synthesis and layout
 ==========================  ====================  ====================
 Figure                      Freeze (c67c4d0)      Mended
 ==========================  ====================  ====================
-Synthesized cells           44,371                47,891
+Synthesized cells           44,371                47,967
 Registers                   8,037                 8,088
-Synthesis estimate          met, 0 ps to spare    missed by 46 ps
-Starting utilization        46.00%                46.84%
+Synthesis estimate          met, 0 ps to spare    missed by 33 ps
+Starting utilization        46.00%                46.86%
 ==========================  ====================  ====================
 
 The estimate's worst path runs through the two walks of a cycle, from a
 walker's output code to the limit of the chunk after next. The layout runs
-21 to 24 (Onager-DTE layout runs) went as follows.
+21 to 26 (Onager-DTE layout runs) went as follows.
 
 * Run 21 stopped in the finish stage, because the hold repair after the clock
   tree had put a buffer in front of ``pkt_ready``'s port buffer and the setup
@@ -93,16 +93,25 @@ walker's output code to the limit of the chunk after next. The layout runs
   lay within 60 um of its clock buffer. With taps sought up to 90 um away both
   banks on that side came within 7 ps.
 * Run 24 reached the GDS with setup 6.9 ps and hold 15.0 ps after the ECO
-  stage (setup -3.7 ps before it).
+  stage (setup -3.7 ps before it). The sign-off command passed every check it
+  ran on it, func setup 12.2 ps at SS and hold 14.9 ps at FF.
+* Run 25 is the same flow on the RTL with the latency check to output
+  staging, which synthesis removes but which changes the mapping of the rest
+  (47,967 cells). Sign-off found one hold buffer of the ECO stage 0.8 ps over
+  the slew limit of 320 ps, where the router's extraction read it below. The
+  ECO stage now keeps 5% from the slew and capacitance limits, also for the
+  hold buffers it adds.
+* Run 26 is the layout of release run 20 (Sign-off runs).
 
-The sign-off command's slack check on run 24, with the mended RTL, gave the
-following worst slacks:
+The sign-off command's slack and electrical checks on run 26 gave the
+following worst slacks, and no slew, capacitance or fanout miss:
 
 .. code-block:: text
 
-   func     SS  setup  12.2 ps   hold 49.0 ps
-   func     FF  setup 199.7 ps   hold 14.9 ps
-   shift    FF  setup 527.5 ps   hold  6.1 ps
+   func     SS  setup  10.4 ps   hold 22.5 ps
+   func     FF  setup 198.8 ps   hold  6.8 ps
+   shift    SS  setup 249.5 ps   hold 119.9 ps
+   shift    FF  setup 515.6 ps   hold  7.3 ps
 
 The rtl check proved the next state of every register of the final netlist
 equal to the RTL's, with no register waived (Sign-off runs, Register
