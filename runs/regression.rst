@@ -6,7 +6,7 @@ Sign-off runs the top-level testbench for one seed a run (two for
 testbench on the RTL in the four-state simulator for many seeds, side by side,
 and fails on any run that does not end with ``BENCH PASS``. Each run checks
 its own packet lines, error counts and AHB reads against the testbench's
-model, and the RTL assertions (the 10-cycle packer bound among them) are
+model, and the RTL assertions and the latency check to output staging are
 active in every run.
 
 The bank conflict, conversion, latency and range runs are directed and gave
@@ -237,3 +237,37 @@ replace an RTL module. Before the project's own script existed, the same
 five runs and the four directed ones were also run for seeds 1 to 1,000 in
 the sign-off command's Verilator build of the testbench, with no failure.
 That sweep was made by hand and is not repeated by make.
+
+Mended sequencer
+----------------
+
+``make regression REGRESSION_SEEDS=1-200 REGRESSION_JOBS=2`` on the RTL of
+commit a27e114, with the mended sequencer and the latency check, 277 s. The
+latency column is the worst figure of the latency check from gather acceptance
+to output staging (bound 10 cycles), over the runs in which it judged a write:
+
+==============  =====  ======  =======
+Run             Seeds  Passed  Latency
+==============  =====  ======  =======
+random          200    200     9
+backpressure    200    200     9
+table           200    200     8
+core_reset      200    200     10
+fabric_reset    200    200     9
+bank_conflict   1      1       -
+conversion      1      1       8
+latency         1      1       10
+range           1      1       8
+==============  =====  ======  =======
+
+::
+
+    LATENCY worst 10 cycles to output staging, in latency seed 1, 985 of 1004 runs judged
+    REGRESSION PASS: 1004 of 1004 runs passed in 277 s
+
+The bank conflict run judged no write, because its lines queue behind older
+lines. The worst of 10 is the latency run's waiting line with both bank
+conflicts, and core_reset runs reached it too, within the bound. The
+planned figure without conflicts is 8. The 1,000-seed figures above were not
+repeated on this RTL.
+

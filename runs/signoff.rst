@@ -601,9 +601,10 @@ arrays packed proves them too, but synthesis then gives 44,858 cells. The
 16 registers without a partner are bits 3 and 2 of the end offset in the four
 slots and four queue entries, which synthesis removes as unread together with
 bits 1 and 0 and the first flag. Every next state is proved with them left
-free, so they need no entry either, and the table is removed. Until the loop
-is in the RTL the check fails as in the first row, and ``signoff/pending``
-lists it.
+free, so they need no entry either, and the table is removed. The loop is in
+the RTL since commit 79a2a03, and the rtl check passed with no register
+waived on layout runs 24 and 26 of the mended sequencer (Sequencer mend after
+the freeze).
 
 =====================  ====================  ==========  ======  =========  ====
 RTL lane flags         ``[[retimed]]``       Proved      Differ  Undecided  Time
