@@ -677,3 +677,58 @@ In run 8 it lay in the channel of the west source staging columns.
 Not judged here: the macros have typical Liberty only, so their paths are
 estimates, and their power is the configured 3.5 and 1.5 mW each. Glitch
 power is left out. The deck ran on 96 of the die's 480 windows in runs 7, 8 and 10.
+
+Run 20: release run of the mended sequencer
+-------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release SIGNOFF_JOBS=10`` at commit ab08bf9,
+in a fresh clone with an empty build folder, with a run of CI beside it for
+its first 25 minutes. Since run 19 the descriptor sequencer was mended and
+its lane flags registered lane by lane, the RTL gained the latency check to
+output staging, the testbench gained the split_chunk, far_line and field_rate
+runs and a core_reset sweep over the hclk phase, the faults check a 17th
+fault (every staging write one cycle late), the implementation file lost its
+``[[retimed]]`` table, and the flow keeps the core of the freeze (Sequencer
+mend after the freeze). The DEF is that of layout run 26, byte for byte (MD5
+247b2734). A first start at a27e114 was stopped after 15 minutes, because
+``runs/signoff.csv`` still held the figures of the earlier netlist and the
+record check would have failed. The figures were renewed with ``--record``
+on the same layout first::
+
+    PASS  bench        20 of 20 items passed, 91 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,244 of 1,244; branches 99.789%, 472 of 473)
+    PASS  mutants      2 of 2 items passed      (29 of 30, one proved equivalent, one set aside; control 20 of 20)
+    PASS  rtl          6 of 6 items passed, 349 s
+    PASS  slack        54 of 54 items passed
+    PASS  faults       17 of 17 items passed, 208 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The mutant check counted the packer's fill test (now mutant 8) as a survivor,
+above the bar, and ``make mutant-proof`` in the same run proved the mutation
+equal to the RTL at each of bytes 16 to 31. The shift IR run, the project's
+checks, the proofs and the hand-off views all passed. The whole target took
+45 minutes.
+
+================================  ==================  ========
+Figure                            Run 20              Limit
+================================  ==================  ========
+Setup slack, func at SS           +10.4 ps            0
+Setup slack, func at TT / FF      +137.4 / +198.8
+Hold slack, func at FF            +6.8 ps             0
+Hold slack, shift at FF           +7.3 ps             0
+Power, func workload              92.1 mW
+  of which macros                 63.9 mW
+  of which clock network          4.6 mW
+Power, shift workload             26.4 mW
+IR drop, func (VDD / VSS)         1.591% / 1.358%     2.4%
+IR drop, shift (VDD / VSS)        0.933% / 0.518%     2.4%
+Wire length                       626,575 um
+Placed cells                      82,233
+Synthesized cells                 47,967
+Die                               299.70 x 152.28 um
+================================  ==================  ========
+
+The worst shift drop now lies at scan hold buffers in the west source staging
+channel. Not judged here: the macros have typical Liberty only, and glitch
+power is left out.
