@@ -44,8 +44,8 @@ ci-flow:
 # is built with WINDOW_BYTES set from a top of its own, and every run prints
 # PASS or FAIL with its window.
 BENCH_WINDOWS ?= 40 48 64
-BENCH_WINDOW_TESTS ?= workload random:1-2 conversion bank_conflict backpressure latency table core_reset \
-  fabric_reset range shift_power split_chunk far_line field_rate
+BENCH_WINDOW_TESTS ?= workload random:1-2 conversion bank_conflict backpressure latency latency_wrap \
+  latency_dropped table core_reset fabric_reset range shift_power split_chunk far_line field_rate
 BENCH_WINDOW_DIR := build/bench_windows
 BENCH_WINDOW_JOBS ?= 4
 

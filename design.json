@@ -91,7 +91,7 @@
       "+test=conversion",
       "+test=bank_conflict",
       "+test=backpressure",
-      "+test=latency",
+      "+test=latency,latency_wrap,latency_dropped",
       "+test=table",
       "+test=core_reset",
       "+test=fabric_reset",

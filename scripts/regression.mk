@@ -6,7 +6,7 @@ REGRESSION_SEEDS ?= 1-1000
 # The bank conflict, conversion, latency and range runs draw nothing from the
 # seed, so they run once.
 REGRESSION_TESTS ?= random backpressure table core_reset fabric_reset \
-  bank_conflict:1 conversion:1 latency:1 range:1
+  bank_conflict:1 conversion:1 latency:1 latency_wrap:1 latency_dropped:1 range:1
 REGRESSION_PLUSARGS ?=
 
 # With REGRESSION_LATE_SYNC=1 the synchronizers take each change one cycle

@@ -817,6 +817,92 @@
       end
     endtask
 
+    task automatic test_latency_wrap();
+      message_plan plan;
+      message_record record;
+      logic [63:0] entries[$];
+      longint latency;
+
+      bring_up(2'b01);
+      entries = '{64'h000407E7_000A0000, 64'h0001001F_000C0000};
+      foreach (entries[f]) write_entry(f, entries[f]);
+      ready_mode = READY_ALWAYS;
+      latency_worst = 0;
+      latency_check = 1;
+
+      // 253 packet lines fill output staging lines 0 to 252
+      plan = fixed_message(0, entries[0:0], 1, 0, 0, 253);
+      send_waiting(plan);
+      wait_idle(4000);
+      $display("latency_wrap: worst %0d cycles from the last gather line to the packet line", latency_worst);
+
+      // one line widened into eight packet lines, in output staging lines 253 to 4
+      // Each of these may take a cycle more than the one before, which the bench's own port bound
+      // leaves out, so the bound is checked here.
+      latency_check = 0;
+      plan = fixed_message(1, entries[1:1], 1, 0, 0, 1);
+      send_waiting(plan);
+      record = messages[descriptor_index - 1];
+      wait_idle(2000);
+      foreach (record.packet_edge[j]) begin
+        latency = record.packet_edge[j] - record.line_edge[0];
+        if (latency > latency_limit + j)
+          fail($sformatf("packet line %0d presented %0d cycles after the gather line, limit %0d", j, latency,
+                         latency_limit + j));
+      end
+      $display("latency_wrap: packet lines presented %0d to %0d cycles after the gather line",
+               record.packet_edge[0] - record.line_edge[0], latency);
+    endtask
+
+    // message 3 waits for a line queued behind two dropped lines, so every transfer keeps its cycle
+    task automatic test_latency_dropped();
+      message_plan plan;
+      message_record records[$];
+      logic [63:0] entries[$];
+      logic [63:0] descriptors[$];
+      longint descriptor_edges[$];
+      longint origin;
+      int first;
+
+      bring_up(2'b01);
+      entries = '{64'h00020000_00350038, 64'h00010003_0004001B, 64'h00040002_003E0024, 64'h00040003_00260004,
+                  64'h00080000_00130025, 64'h00010007_00200039, 64'h00020003_000D000F, 64'h00040008_00160002};
+      foreach (entries[f]) write_entry(f, entries[f]);
+      ready_mode = READY_ALWAYS;
+
+      // five messages of six lines, descriptors and lines offered from the same cycle
+      descriptors = '{64'h104, 64'h001, 64'h201, 64'h103, 64'h103};
+      first = descriptor_index;
+      foreach (descriptors[m]) begin
+        plan = new();
+        plan.descriptor = descriptors[m];
+        fill_lines(plan, 6, 0);
+        send_plan(plan);
+      end
+      for (int c = 0; c < 40 && descriptor_edges.size() < descriptors.size(); c++) begin
+        core_tick();
+        if (descriptor_index > first + descriptor_edges.size()) begin
+          descriptor_edges.push_back(descriptor_accept_edge);
+          records.push_back(messages[descriptor_index - 1]);
+        end
+      end
+      wait_core(20);
+      if (descriptor_edges.size() < descriptors.size()) fail("bench: the descriptors were not accepted");
+
+      // lines 0 to 19 back to back from cycle 0
+      origin = records[0].line_edge[0];
+      foreach (descriptor_edges[d]) begin
+        if (descriptor_edges[d] - origin != d)
+          fail($sformatf("bench: descriptor %0d accepted at cycle %0d, the case needs cycle %0d", d,
+                         descriptor_edges[d] - origin, d));
+      end
+      for (int k = 0; k < 20; k++) begin
+        if (records[k / 6].line_edge.size() <= k % 6 || records[k / 6].line_edge[k % 6] - origin != k)
+          fail($sformatf("bench: line %0d of message %0d not accepted at cycle %0d", k % 6, k / 6, k));
+      end
+      wait_idle(2000);
+    endtask
+
     task automatic test_table();
       message_plan plan;
       logic [63:0] old_entry;
@@ -2197,6 +2283,8 @@
         "bank_conflict": sequences.test_bank_conflict();
         "backpressure": sequences.test_backpressure();
         "latency": sequences.test_latency();
+        "latency_wrap": sequences.test_latency_wrap();
+        "latency_dropped": sequences.test_latency_dropped();
         "table": sequences.test_table();
         "core_reset": sequences.test_core_reset();
         "fabric_reset": sequences.test_fabric_reset();
