@@ -120,7 +120,7 @@ A complete line then needs four more cycles to appear on ``pkt_data``: the read 
 
 Latency counts from the acceptance of the last gather line that a byte depends on. An element that straddles lines L and L+1 cannot leave before L+1 arrives. Lines that queue behind older lines are waiting on the engine rather than on the pipeline, because a widening datatype consumes 16 source bytes a cycle while the DMA sends 32.
 
-The packer writes its incomplete line into output staging once after each change to that line, even while bytes keep arriving, and rewrites the line whole when it completes. Sparse data that arrives every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte a cycle, and each of these bytes is still written within the 10-cycle bound. A packer that waited for a cycle without new bytes would hold such a line for 32 cycles. A simulation check in the top module stamps each accepted gather line and fails when the first write into output staging of a byte that depends on it lands more than 10 cycles later. It judges a byte only while the engine waits for that line: the line was stored without queueing behind an older line and with at most one bank conflict, the sequencer read it in the cycle after ``line_stored`` showed it, and ``pkt_ready`` was high from the acceptance on. A slice issued in the next cycle with the same last line continues the wait only after a slice of 32 bytes, and each further packet line reached gets one more cycle. Every bench run prints the worst figure it measured. The latency run includes a waiting line that meets both conflicts, so its bytes reach output staging in exactly 10 cycles. The write of its line 4 into source staging meets the window read of line 0 in the same bank, and its first write into output staging meets a read of the same output bank, for packet lines that back-pressure left there before the acceptance. The RTL also asserts that no byte stays in the packer more than one cycle after a change. That assertion is kept beside the check, because it holds in every cycle of every run, back-pressure included, and points at the packer, whereas the check judges only the bytes of lines that the engine waits for. The testbench checks the 14-cycle bound at the port, except for the line with both conflicts, which waits behind the earlier packet lines. ``make latency-check-case`` requires the latency run to pass at 10 cycles, and to fail on the check's own message for each planted fault of DR-2 and DR-16 and for output staging written one cycle late, with the packer assertion taken out so that it does not stop the run first (Onager-DTE design review, Planted faults).
+The packer writes its incomplete line into output staging once after each change to that line, even while bytes keep arriving, and rewrites the line whole when it completes. Sparse data that arrives every cycle (1-byte elements, stride 32, one line a cycle) gives the packer one new byte a cycle, and each of these bytes is still written within the 10-cycle bound. A packer that waited for a cycle without new bytes would hold such a line for 32 cycles. A simulation check in the top module stamps each accepted gather line and fails when the first write into output staging of a byte that depends on it lands more than 10 cycles later. It judges a byte only while the engine waits for that line: the line was stored without queueing behind an older line, stored or dropped, and its own write met at most one bank conflict, the sequencer read it in the cycle after ``line_stored`` showed it, and ``pkt_ready`` was high from the acceptance on. A slice issued in the next cycle with the same last line continues the wait only after a slice of 32 bytes, and each further packet line reached gets one more cycle. Every bench run prints the worst figure it measured. The latency run includes a waiting line that meets both conflicts, so its bytes reach output staging in exactly 10 cycles. The write of its line 4 into source staging meets the window read of line 0 in the same bank, and its first write into output staging meets a read of the same output bank, for packet lines that back-pressure left there before the acceptance. The RTL also asserts that no byte stays in the packer more than one cycle after a change. That assertion is kept beside the check, because it holds in every cycle of every run, back-pressure included, and points at the packer, whereas the check judges only the bytes of lines that the engine waits for. The testbench checks the 14-cycle bound at the port, except for the line with both conflicts, which waits behind the earlier packet lines. ``make latency-check-case`` requires the latency run to pass at 10 cycles, and to fail on the check's own message for each planted fault of DR-2 and DR-16 and for output staging written one cycle late, with the packer assertion taken out so that it does not stop the run first (Onager-DTE design review, Planted faults).
 
 Back-pressure
 ^^^^^^^^^^^^^

@@ -15,6 +15,7 @@ module gather_input (
   input  logic         write_taken,
 
   output logic         line_stored,
+  output logic         line_drop,
   output logic         message_closed,
   input  logic         message_release
 );
@@ -105,6 +106,7 @@ module gather_input (
   assign write_slot = write_pointer[7:0];
   assign leave = head_valid && !close_blocked && (drop || write_taken);
   assign stored = leave && !drop;
+  assign line_drop = leave && drop;
   assign closing = leave && head_last;
   assign write_pointer_after = write_pointer + {8'd0, stored};
   assign lead_after_close = release_lead - (closing ? 5'sd1 : 5'sd0);

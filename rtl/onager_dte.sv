@@ -58,6 +58,7 @@ module onager_dte #(
   logic [255:0]              write_data;
   logic                      write_taken;
   logic                      line_stored;
+  logic                      line_drop;
   logic                      message_closed;
   logic                      message_release;
 
@@ -283,6 +284,7 @@ module onager_dte #(
     .write_data      (write_data),
     .write_taken     (write_taken),
     .line_stored     (line_stored),
+    .line_drop       (line_drop),
     .message_closed  (message_closed),
     .message_release (message_release)
   );
@@ -517,7 +519,8 @@ module onager_dte #(
   logic [31:0] store_cycle;
   logic [31:0] slot_accept_cycle [256];
   logic        slot_clear [256];
-  logic [31:0] visible_cycle;
+  logic [31:0] left_cycle;
+  logic        line_dropped;
   logic        visible;
   logic [7:0]  visible_slot;
   logic        read_first_low;
@@ -542,15 +545,20 @@ module onager_dte #(
       store_line <= 16'd0;
       store_slot <= 8'd0;
       visible <= 1'b0;
-      visible_cycle <= 32'd0;
+      left_cycle <= 32'd0;
+      line_dropped <= 1'b0;
       hold_count <= 2'd0;
     end else begin
+      // a line is clear if the line before it, stored or dropped, left the gather queue by its acceptance
       if (line_stored) begin
         slot_accept_cycle[store_slot] <= store_cycle;
-        slot_clear[store_slot] <= (visible_cycle <= store_cycle + 32'd1) && (stored_holds <= 2'd1);
-        visible_cycle <= latency_cycle;
+        slot_clear[store_slot] <= (left_cycle <= store_cycle + 32'd1) && (stored_holds <= 2'd1);
         store_slot <= store_slot + 8'd1;
       end
+      if (line_stored || line_dropped) begin
+        left_cycle <= latency_cycle;
+      end
+      line_dropped <= line_drop;
       if (message_closed) begin
         store_message <= store_message + 16'd1;
         store_line <= 16'd0;
@@ -562,6 +570,8 @@ module onager_dte #(
       if (write_valid && write_taken) begin
         hold_count <= 2'd0;
         stored_holds <= hold_count;
+      end else if (line_drop) begin
+        hold_count <= 2'd0;
       end else if (write_valid && (hold_count != 2'd3)) begin
         hold_count <= hold_count + 2'd1;
       end
@@ -761,19 +771,20 @@ module onager_dte #(
           pack_line <= pack_line + 8'd1;
         end
       end
+      // line counts wrap at 256, so their difference is taken at 8 bits
       if (arrive_judged) begin
         run_cycle <= flight_cycle[flight_read];
         run_line <= arrive_first_line;
         if (!unwritten[pack_line[0]] || (written && (pack_write_slot[0] == pack_line[0]))
-            || (arrive_base + 32'(pack_line - arrive_first_line) < unwritten_base[pack_line[0]])) begin
+            || (arrive_base + 32'(8'(pack_line - arrive_first_line)) < unwritten_base[pack_line[0]])) begin
           unwritten[pack_line[0]] <= 1'b1;
           unwritten_cycle[pack_line[0]] <= flight_cycle[flight_read];
-          unwritten_base[pack_line[0]] <= arrive_base + 32'(pack_line - arrive_first_line);
+          unwritten_base[pack_line[0]] <= arrive_base + 32'(8'(pack_line - arrive_first_line));
         end
         if (pack_total > 7'd32) begin
           unwritten[!pack_line[0]] <= 1'b1;
           unwritten_cycle[!pack_line[0]] <= flight_cycle[flight_read];
-          unwritten_base[!pack_line[0]] <= arrive_base + 32'(pack_line - arrive_first_line) + 32'd1;
+          unwritten_base[!pack_line[0]] <= arrive_base + 32'(8'(pack_line - arrive_first_line)) + 32'd1;
         end
       end else if (convert_valid && convert_error && unwritten[pack_line[0]]
                    && !(written && (pack_write_slot[0] == pack_line[0]))) begin
