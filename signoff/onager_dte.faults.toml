@@ -6,12 +6,12 @@ fails = "bench:run/test=bank_conflict"
 # dr-2 partial line held in the packer
 [[fault]]
 patch = "tests/cases/faults/packer_holds_partial_line.patch"
-fails = "bench:run/test=latency"
+fails = "bench:run/test=latency,latency_wrap,latency_dropped"
 
 # dr-16 partial line written only when idle
 [[fault]]
 patch = "tests/cases/faults/packer_writes_partial_line_when_idle.patch"
-fails = "bench:run/test=latency"
+fails = "bench:run/test=latency,latency_wrap,latency_dropped"
 
 # dr-3 saturation direction from the kept bytes
 [[fault]]
@@ -83,4 +83,4 @@ says = "FAIL core_reset seed 1: BENCH FAIL"
 # output staging written one cycle late, caught only with both bank conflicts
 [[fault]]
 patch = "tests/cases/faults/staging_write_one_cycle_late.patch"
-fails = "bench:run/test=latency"
+fails = "bench:run/test=latency,latency_wrap,latency_dropped"
