@@ -271,3 +271,42 @@ conflicts, and core_reset runs reached it too, within the bound. The
 planned figure without conflicts is 8. The 1,000-seed figures above were not
 repeated on this RTL.
 
+
+Mended latency check
+--------------------
+
+``make regression REGRESSION_SEEDS=1-1000 REGRESSION_JOBS=7`` on the RTL of
+commit 5b03f2e, in which the latency check takes wrapped packer line counts
+at 8 bits and sees lines dropped from the gather queue, 330 s:
+
+================  =====  ======  =======
+Run               Seeds  Passed  Latency
+================  =====  ======  =======
+random            1000   1000    9
+backpressure      1000   1000    9
+table             1000   1000    8
+core_reset        1000   1000    9
+fabric_reset      1000   1000    9
+bank_conflict     1      1       -
+conversion        1      1       8
+latency           1      1       10
+latency_wrap      1      1       8
+latency_dropped   1      1       -
+range             1      1       8
+================  =====  ======  =======
+
+::
+
+    LATENCY worst 10 cycles to output staging, in latency seed 1, 4889 of 5006 runs judged
+    REGRESSION PASS: 5006 of 5006 runs passed in 330 s
+
+The latency_dropped run judges no write, because its waiting line queues
+behind two dropped lines. On the 200 seeds of the section above, core_reset
+reached 10 cycles in seed 8, where its worst is now 8. Of the two changes,
+only the departures of dropped lines can take a write out of the judged set,
+so that write's line queued behind a dropped line, which the earlier check
+took for a line at the head of the queue.
+
+At WINDOW_BYTES 40 and 64 the random and backpressure runs passed on seeds 1
+to 300 each (``make bench-windows BENCH_WINDOWS="40 64"`` with those runs,
+1,200 of 1,200, at commit 5b03f2e).
