@@ -52,6 +52,9 @@ Run  Netlist  Change                                  Reached      WNS (ps)  TNS
 26   H        ECO slew and capacitance margin of 5%   GDS          5.2 e     0.0       5.1 e    0         0    82,233  24,074
 ===  =======  ======================================  ===========  ========  ========  =======  ========  ===  ======  ======
 
+Release run 21 rebuilt run 26 byte for byte from the RTL with the mended
+latency check, whose netlist is the same, so it has no row of its own.
+
 i: ideal clocks. g: global-route estimate. e: after the ECO stage's repair
 (setup -17.8 ps before it in run 14, hold 0.3 ps in run 16, two slew misses in
 run 18, setup -16.1 ps in run 19, hold 12.5 ps and two slew misses in run 20). d: with the platform's 25% capacity

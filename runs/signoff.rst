@@ -732,3 +732,33 @@ Die                               299.70 x 152.28 um
 The worst shift drop now lies at scan hold buffers in the west source staging
 channel. Not judged here: the macros have typical Liberty only, and glitch
 power is left out.
+
+Run 21: release run of the mended latency check
+-----------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release SIGNOFF_JOBS=10`` at commit 14c56c7,
+in a fresh clone with an empty build folder. Since run 20 the latency check to
+output staging takes the packer's wrapped line counts at 8 bits and sees lines
+dropped from the gather queue, the gather input shows each dropped line to it,
+and the latency bench entry chains the latency_wrap and latency_dropped runs
+(Latency check mend). Synthesis wrote the netlist of run 20 byte for byte (MD5
+cf0a2778), and the flow rebuilt the DEF of layout run 26 (MD5 247b2734) and
+the same layout picture::
+
+    PASS  bench        20 of 20 items passed, 74 s
+    PASS  coverage     3 of 3 items passed      (lines 100%, 1,249 of 1,249; branches 99.79%, 475 of 476)
+    PASS  mutants      2 of 2 items passed      (30 of 30, one proved equivalent, two set aside; control 20 of 20)
+    PASS  rtl          6 of 6 items passed, 328 s
+    PASS  slack        54 of 54 items passed, 409 s
+    PASS  faults       17 of 17 items passed, 179 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS onager_dte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The mutant check set the packer's fill test (mutant 8) aside this time, and
+``make mutant-proof`` in the same run proved it equal to the RTL at each of
+bytes 16 to 31. The shift IR run, the project's checks, the proofs and the
+hand-off views passed, and the whole target took 37 minutes. Every figure of
+the table of run 20 was measured again and is unchanged (setup +10.4 ps func
+at SS, hold +6.8 ps func and +7.3 ps shift at FF, power 92.1 mW, IR drop
+1.591% and 0.933%). Only the coverage counts moved, by the lines and branches
+of the mended check.
